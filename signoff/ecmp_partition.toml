@@ -1,0 +1,66 @@
+include = "signoff/ecmp_partition.limits.toml"
+design = "designs/ecmp_partition.json"
+
+[files]
+synth = "build/ecmp_partition/1_synth.v"
+odb = "build/ecmp_partition/6_final.odb"
+gds = "build/ecmp_partition/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+
+# the kit's regfile model has other ports than its LEF and Liberty
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/ecmp_partition/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/ecmp_partition/shift.sdc"]
+
+# hit bus, 650 ps outside the top and 50 ps across it
+[[timing.port]]
+name = ["hit_*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.7]
+
+# result bus, 450 ps outside the top and 50 ps across it
+[[timing.port]]
+name = ["result_*"]
+modes = ["func"]
+input_ns = [0.0, 0.7]
+output_ns = [0.0, 0.5]
+
+# north broadcast, registered at both ends, 600 ps in the top
+[[timing.port]]
+name = ["table_*", "quality_*", "time_*"]
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after placement; the RTL ties scan_out low"
