@@ -21,6 +21,8 @@ AXI4-Lite master on the chip side must be clocked on those same edges. Neither
 reset stops, starts or speeds up ``cfg_clk``.
 
 Both resets are synchronous and active low, and each can be asserted alone.
+Hold each reset low for at least 2 cycles of its own clock, and keep
+``cfg_phase`` toggling while ``cfg_rst_n`` is low.
 
 .. list-table::
    :header-rows: 1
@@ -319,7 +321,9 @@ The resolution latency is counted from the edge that takes the hit into the
 partition's hit register to the edge that loads the result register. It is 8
 cycles, and never more than 10, when the result FIFO is empty and no write slot
 falls between. The partition resolves one hit per cycle when ``result_ready``
-stays high.
+stays high, except for the single cycles taken as write slots and by the
+flowlet sweep. With hashes spread over the flowlet table, the sweep finds idle
+ports without taking a cycle, so it costs no throughput.
 
 Resolution
 ----------
@@ -412,7 +416,10 @@ port number once, and when it leaves the queue the engine broadcasts the port's
 band as it is then. So the partitions always end with the larger of the two
 current source bands.
 
-A sample is accepted only if the same bus accepted none in the previous cycle.
+Samples that arrive before ``STATUS.QUALITY_READY`` is 1 are ignored, are
+not counted as dropped, and do not count as accepted for the drop rule. After
+that, a sample is accepted only if the same bus accepted none in the previous
+cycle.
 A sample one cycle after an accepted one is dropped and counted in
 ``LOAD_DROPPED`` or ``DEPTH_DROPPED``. Both buses may deliver a sample for the
 same port in the same cycle. A band change is seen by every hit taken at least
@@ -459,7 +466,11 @@ Registers
 ---------
 
 Registers are 32 bits wide, at word addresses. Fields that are not listed read
-0 and ignore writes. Settings are held in ``core_clk`` flops and reset only by
+0 and ignore writes. A limit on a field applies after the other bits are
+dropped, so 0x10000 written to ``PRESCALER`` is stored as 15, and 0x200C
+written to a timeout is stored as 12. Writing ``PRESCALER`` does not restart
+the running count: if the new value is below the count, the current tick ends
+in the next cycle. Settings are held in ``core_clk`` flops and reset only by
 ``core_rst_n``. The command registers are held in ``cfg_clk`` flops and reset
 only by ``cfg_rst_n``.
 
@@ -570,7 +581,7 @@ and one read outstanding. The response is OKAY (0) or SLVERR (2).
        or ``GO`` with ``TABLE_SELECT`` 3
      - SLVERR
      - none
-   * - Write of ``TABLE_CONTROL`` with bit 0 clear
+   * - Write of ``TABLE_CONTROL`` with bit 0 clear while ``BUSY`` is 0
      - OKAY
      - none
 
@@ -613,6 +624,10 @@ Where requests meet
    * - A table command and ``cfg_rst_n``
      - The command completes in all four replicas. ``BUSY`` reads 1 until it
        has, and ``GO`` is refused until then.
+   * - A table command and both resets together
+     - Both copies of the command are cleared, so the command is dropped and
+       ``BUSY`` reads 0 after the resets. Software issues it again. A
+       partition may or may not have written it.
    * - A settings write and ``core_rst_n``
      - No write is taken while the core domain is in reset. One taken before
        is applied after the reset and then answered.

@@ -1,0 +1,188 @@
+Eppingen-ECMP design review
+===========================
+
+Before design work, the plan was reviewed against the requirements by people
+who had no part in it. Later changes to the architecture get the same review.
+The tables give each fault that was found, with the case that shows it, its
+severity, the fix that the specification now carries, and the testbench run,
+reference model test or flow run that covers it. Bench runs are named by their
+``+test`` argument. Model tests are in ``tests/test_model.py``.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Packets A and B of one flow, B three cycles behind. B read its row before
+       A's write landed, and A's decision had already left the bypass buffer,
+       so B used the stale entry and could move the flow.
+     - serious
+     - The row is read at S5 and written after S7. Every decision enters a
+       three-entry shift register that advances every cycle, bubbles included.
+     - ``+test=flowlet``, ``test_same_flow_at_short_gaps``
+   * - 2
+     - A 32-bit write of group 6 (macro 0, row 3, low half) drives all 64 bits
+       of a macro without write mask, so group 7 was overwritten. Members 0
+       and 1 share a word in the same way.
+     - serious
+     - Table commands write whole 64-bit rows from two data registers.
+       Flowlet commands use the regfile's mask.
+     - ``+test=tables``, ``test_row_write_keeps_neighbour``
+   * - 3
+     - 1,024 groups of two members need all 2,048 members, but one group per
+       4-member row fits only 512. A 3-member group read A, B, C, A, and a row
+       count of 0 read another group's row.
+     - serious
+     - The descriptor holds the base and the count less one, and the static
+       member is ``base + ((hash_a * count) >> 16)``. A dynamic group starts on
+       a row and holds a multiple of four members.
+     - ``+test=tables``, ``test_1024_two_member_groups_use_every_member``,
+       ``test_three_member_group_spread``
+   * - 4
+     - ``core_rst_n`` after two partitions had written a command and before the
+       other two. The command was cleared, ``BUSY`` stayed 1 and the replicas
+       differed.
+     - serious
+     - The command and ``BUSY`` stay on ``cfg_clk``, and the distributor issues
+       an interrupted command again to all four partitions after the flowlet
+       clear.
+     - ``+test=core_reset``, ``test_core_reset_during_command``
+   * - 5
+     - A ``cfg_rst_n`` pulse reset the prescaler to its default, time ran 1,000
+       times faster and every dynamic flow moved at once.
+     - serious
+     - Settings are in ``core_clk`` flops that only ``core_rst_n`` resets.
+     - ``+test=cfg_reset``, ``test_cfg_reset_keeps_settings``
+   * - 6
+     - A divider flop reset to 0 stopped ``cfg_clk``, so the cfg flops never saw
+       their reset at power-up. Reset to 1, it ran the cfg logic at 1 GHz during
+       a core reset.
+     - serious
+     - ``cfg_clk`` follows the registered ``cfg_phase`` input, and neither reset
+       touches the divider.
+     - ``+test=power_up``, ``+test=core_reset``, ``+test=cfg_reset``
+   * - 7
+     - The first sample for a port folded into the state SRAM's power-up
+       contents. In four-state simulation the band became X in every
+       partition, and from all ones it became 7.
+     - serious
+     - After ``core_rst_n`` the engine writes zero into both state SRAMs and
+       ignores samples until that is done.
+     - four-state reset simulation, ``+test=power_up``,
+       ``test_samples_ignored_until_state_cleared``
+   * - 8
+     - After reset every band is 0, so every new flowlet went to offset 0, and
+       with two candidates slots 2 and 3 were never used.
+     - serious
+     - The candidates are rotated by ``hash_b[12:11]`` and ties go to the
+       earliest in that order.
+     - ``+test=ties``, ``test_new_flowlets_spread_over_row``
+   * - 9
+     - The ten macros took 5,337 um2 of a 9,975 um2 outline, 79% full counting
+       macros. The descriptor column (84 um) and the regfiles (33.6 um) did not
+       fit one above the other in 105 um.
+     - serious
+     - 54% counts the macros, so the partition is about 115 x 126 um and the
+       top about 525 x 150 um.
+     - partition floorplan and placement, top placement
+   * - 10
+     - The kit's measured drop scaled to 3.8% at 3.5 W/mm2 fed at one point a
+       bump, and the SRAM Liberty adds about 2.7 mW of clock power per clock
+       pin.
+     - serious
+     - 0.5% for the partition and 2.5% for the top, the top fed on M9 from each
+       rail's own array of feed points at a 40 um pitch, and every macro clock
+       gated by its access enable.
+     - sign-off IR at both levels
+   * - 11
+     - S3 held a 16 x 11 multiply, a 26-bit add, the base add, about 60 um of
+       wire and the derated SRAM setup, about 1,010 ps against 970 ps.
+     - serious
+     - S3 holds the multiply and S4 the add, pair decode and address. The
+       latency is 8 of 10.
+     - partition floorplan and placement (placed timing at SS)
+   * - 12
+     - A read of entry 0x005 on the edge that writes entry 0x004 of the same
+       row. The bypass does not match, and a regfile model that returned X for
+       the row corrupted the entry.
+     - minor
+     - The regfile model returns the old row, and the bypass covers the entry
+       being written.
+     - ``+test=flowlet``, ``test_neighbour_entries_are_independent``
+   * - 13
+     - Timeout 500, entry stamped at 100, flow back 8,300 ticks later at time
+       208. The age reads 108, so the expired flowlet kept its member.
+     - minor
+     - Replaced by the background sweep of second review case 2, which makes
+       the flow move.
+     - ``+test=long_idle``, ``test_long_idle_never_looks_fresh``
+   * - 14
+     - 1.6 Tb/s at 1 GHz is 200 bytes a cycle, so a 91% busy input rests on
+       20 bytes of preamble and gap per packet, which the plan did not state.
+     - minor
+     - The assumption is stated, and a write takes the next idle input cycle,
+       forcing one only after 64 cycles.
+     - ``+test=tables`` (writes under full offered load), ``+test=workload``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 32 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A ``cfg_rst_n`` pulse during a table command cleared the command
+       registers while the distributor was sending them, so the replicas
+       differed or the wrong command was reported done.
+     - serious
+     - The distributor keeps its own copy in ``core_clk`` flops, which
+       ``cfg_rst_n`` does not reset, and completes it. ``BUSY`` reads 1 and
+       ``GO`` is refused until all four partitions have acknowledged.
+     - ``+test=cfg_reset``, ``test_cfg_reset_during_command``
+   * - 2
+     - A flow idle for more than 8,192 ticks has an age of the idle time mod
+       8,192, so up to half of the long-idle flowlets looked fresh, and the
+       window that the plan stated was wrong.
+     - serious
+     - A background sweep clears every entry aged 4,096 ticks or more before it
+       reaches 8,192. ``PRESCALER`` is at least 15, so the sweep's bound of
+       32,768 cycles is at most 2,048 ticks.
+     - ``+test=long_idle``, ``test_long_idle_never_looks_fresh``,
+       ``test_longest_timeout``
+   * - 3
+     - Load and depth samples for one port in the same cycle. Each source
+       compared its new band with the other's stored band, so a stale band was
+       left in all four partitions.
+     - serious
+     - A change of either source band queues the port number, and the larger of
+       both current bands is broadcast when the port leaves the queue.
+     - ``+test=quality``, ``test_same_cycle_samples_through_model``
+   * - 4
+     - A settings write during a core reset was accepted and then lost.
+     - serious
+     - Every AXI4-Lite ready is low while the core domain is in reset. A
+       settings write accepted before the reset is held, applied after it and
+       answered only then.
+     - ``+test=core_reset``, ``test_settings_write_during_core_reset``
+   * - 5
+     - The plan did not say which ``core_clk`` edge ``cfg_phase`` marks, so a
+       testbench and the RTL could clock AXI4-Lite a cycle apart.
+     - minor
+     - ``cfg_clk`` rises on the ``core_clk`` edge that begins each cycle in
+       which ``cfg_phase`` is high, as the interface states. The testbench
+       derives its AXI4-Lite clock from ``cfg_phase`` by that rule.
+     - ``+test=axi`` and every run with AXI4-Lite traffic

@@ -1,0 +1,583 @@
+Eppingen-ECMP specification
+===========================
+
+Eppingen-ECMP resolves a route or ACL hit to a next-hop index and an egress
+port for the four 1.6 Tb/s ingress pipelines of the leaf switch. It is built on
+ASAP7 at 1.0 GHz with the SRAM release that withdraws the ``fakeram_256x128``
+shape. The resolution partition ``ecmp_partition`` is hardened once and placed
+four times, as ``u_partition0`` to ``u_partition3``, one for each pipeline. The
+top ``ecmp_top`` holds the register block, the table distributor, the global
+time and the port quality engine. Each partition resolves one hit per cycle.
+
+Everything that can be seen at the ports and registers is given in the
+Eppingen-ECMP interface, which you should read first. This document explains
+how the design meets it, and derives the sizes, margins and budgets that the
+flow and the testbench check.
+
+Normal operation
+----------------
+
+A hit carries a group pointer, two flow hashes and the packet length. The
+partition reads the group's descriptor, which gives the first member, the member
+count, a dynamic flag and a timeout index. A static group picks one member by
+``hash_a``. A dynamic group picks a row of four members by ``hash_a`` and then
+looks up its flowlet entry by ``hash_b``. A fresh entry keeps its member, so
+the packets of one burst stay in order. An entry that has expired moves to the
+candidate with the lowest quality band. The result carries the member's next
+hop, its egress port and the packet length, in hit order. The exact rules are
+in Eppingen-ECMP interface, Resolution.
+
+You program the descriptor, member and flowlet tables through AXI4-Lite table
+commands, which the distributor writes into all four replicas. The settings
+(prescaler, timeouts and band thresholds) are written directly. Load and
+queue-depth samples from the egress side are folded into per-port averages, and
+every band change is broadcast to the four partitions.
+
+Partition pipeline
+------------------
+
+The resolution latency is 8 cycles from the hit register (H) to the result
+register (S8). The limit is 10, so 2 stages are left for timing fixes. The
+pipeline never stalls. The result register is the head of a 12-entry result
+FIFO, and ``hit_ready`` is low whenever its free entries do not cover the packets
+in flight, so an SRAM output never has to be held. The 12 entries cover the 10
+packets that can be in flight at the latency limit, the one taken in the cycle
+in which the registered ``hit_ready`` falls, and the head.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - H
+     - Hit register. ``hit_ready`` comes from a flop. The override bit and both
+       group pointers are registered without selection.
+   * - S1
+     - Select the group pointer and address the descriptor SRAMs (pointer bit 9
+       picks the macro, bits 8:1 the row, bit 0 the 32-bit half).
+   * - S2
+     - Register the descriptor.
+   * - S3
+     - Multiply ``hash_a[15:0]`` by the member count. No divider is used.
+   * - S4
+     - Add the base, decode the pair select and address the member SRAMs.
+   * - S5
+     - Register the member row as four 32-bit members. Address the flowlet
+       regfiles with ``hash_b[10:0]`` (bits 10:9 pick the regfile, bits 8:2 the
+       row, bits 1:0 the entry).
+   * - S6
+     - Four 256-way quality lookups, one for each candidate's port, registered
+       as bands. Register the flowlet row and the one-hot bypass select.
+   * - S7
+     - Best-pick, flowlet decision and static member select. Issue the flowlet
+       write-back, which lands at the end of the stage.
+   * - S8
+     - Result register, the FIFO head, on ``result_*``.
+
+Flowlet bypass
+~~~~~~~~~~~~~~
+
+The flowlet row is read at the end of S5 and a decision is written at the end
+of S7. When a packet reads its row, the packet directly ahead has not decided
+yet, and the one ahead of that writes on the same edge as the read, for which
+the regfile returns the old row. Both decisions are missing from the row that was
+read. Every decision therefore enters a three-entry shift register at S7, which
+advances every cycle, bubbles included, so it holds exactly the decisions of
+the packets that were in S7 in the last three cycles. A flowlet table command
+enters the same shift register.
+
+At S6 the reader compares its registered index with those three entries and
+with the packet now in S7, and registers a one-hot select of the youngest
+match. At S7 only that select of one 16-bit entry, the 13-bit age compare and
+the keep-or-move choice remain in the loop. The next packet of the same flow
+therefore sees a decision one cycle later. A match on another entry of the
+same row has no effect, because the compare is on the full 11-bit index.
+
+Background sweep
+~~~~~~~~~~~~~~~~
+
+A timestamp is 13 bits, so an entry's age wraps at 8,192 ticks. Without help,
+an entry idle for more than 8,192 ticks could look fresh again. Each partition
+therefore runs a background sweep that reads its regfile rows in turn and
+clears ``valid`` in every entry whose age is 4,096 ticks or more. The sweep uses
+regfile ports that the pipeline leaves idle, which every static hit and every
+idle input cycle provides. It skips an entry that a packet in flight is about to
+write, and if it makes no progress for 64 cycles it takes one cycle of
+``hit_ready``.
+
+The sweep visits every row within 32,768 cycles. ``PRESCALER`` is stored as at
+least 15, so a tick is at least 16 cycles, and a visit comes at most
+32,768 / 16 = 2,048 ticks after the previous one. An entry that reaches age
+4,096 is therefore cleared by age 4,096 + 2,048 = 6,144, which leaves 2,048
+ticks before the wrap at 8,192. Because a timeout is at most 4,096 ticks, every
+flow idle for at least its timeout moves to the best candidate, however long
+it was idle. The two-cycle delay of ``time_now`` shifts every timestamp equally
+and changes no age.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Table
+     - Contents
+     - Macros per partition
+     - Before the rebank
+   * - Group descriptors
+     - 1,024 x 32 bit
+     - 2 x ``fakeram_256x64``
+     - 2 x ``fakeram_256x64``
+   * - Members
+     - 2,048 x 32 bit, 512 rows of four
+     - 4 x ``fakeram_256x64``, two pairs
+     - 2 x ``fakeram_256x128``
+   * - Flowlets
+     - 2,048 x 16 bit
+     - 4 x ``fakeregfile_128x64``, two-port with write mask
+     - 4 x ``fakeregfile_128x64``
+   * - Total per partition
+     -
+     - 10
+     - 8
+   * - Total with the top's two ``fakeram_256x64``
+     -
+     - 42
+     - 34
+
+One member pair holds rows 0 to 255 and the other rows 256 to 511. Within a
+pair the west macro holds members 0 and 1 of a row and the east macro members 2
+and 3, so a row is read from both macros of one pair at the same address in one
+cycle, as before. For a member command word ``w``, bit 9 picks the pair, bits
+8:1 the address and bit 0 the macro. Capacity and read latency are unchanged.
+The flow builds its library set from the installed kit without the 256x128
+shape, so no netlist can name it.
+
+Every macro sits behind a wrapper (``sram_256x64``, ``regfile_128x64``), and its
+clock is gated by its access enable. A hit reads one descriptor macro, one
+member pair and, for a dynamic group, one regfile. The 256x64 macros have no
+write mask, so a table command writes a whole 64-bit row. A single-port SRAM
+cannot be written while it is read, so a command takes a write slot (see
+Eppingen-ECMP interface, Table commands). The kit has no usable model of the
+regfile, so the project writes one that returns the old row for a read of a row
+written on the same edge.
+
+Clocks, resets and modes
+------------------------
+
+``core_clk`` is the only clock input. The ``clock_divider`` wrapper makes
+``cfg_clk`` by passing every other ``core_clk`` pulse through a kit clock-gate
+cell, enabled by the registered ``cfg_phase`` input. In the SDC it is a
+generated clock with ``-edges {1 2 5}``. Both clocks hang on one tree, so paths
+between them are timed as synchronous and need no exception. The partitions
+see only ``core_clk``. The edge rule for ``cfg_phase`` is given in
+Eppingen-ECMP interface, Clocks and resets.
+
+Both resets are synchronous and active low, and either can be asserted alone.
+
+* With ``core_rst_n`` alone, the core domain restarts while the AXI4-Lite
+  channel and the command registers keep their state. The settings return to
+  their reset values, time restarts at 0, every band returns to 0 and the
+  flowlet table is cleared. The descriptor and member tables keep their
+  contents. A table command that was in progress is written again in all four
+  replicas before any ``hit_ready`` rises.
+* With ``cfg_rst_n`` alone, only the AXI4-Lite channel and the command registers
+  are reset. Lookups, samples, the settings and the time go on unchanged, and a
+  table command that the distributor holds completes.
+
+Neither reset touches the divider, so ``cfg_clk`` runs through both.
+
+Two modes are timed. In ``func`` the clocks run at full rate, and in ``shift``
+``core_clk`` runs at 100 MHz with ``scan_en`` high and every clock gate open
+through its test enable, so ``cfg_clk`` equals ``core_clk``. The mode table is
+in Eppingen-ECMP interface, Modes.
+
+Scan
+~~~~
+
+Scan is full and mux-based, with the kit's ``SDFH`` scan flops. They have a
+``QN`` output only, so the data inverts at every flop of a chain, and a shift
+simulation must expect the pattern inverted once for each flop. Each partition
+has 4 chains and the top 4 of its own, 20 in all. Chains are stitched by
+location after synthesis and balanced within a level. A top chain that passes
+from ``core_clk`` flops to ``cfg_clk`` flops has a lockup latch at that point,
+because the gated ``cfg_clk`` arrives later than ``core_clk`` in shift mode.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Function
+   * - ``axi_registers``
+     - AXI4-Lite slave on ``cfg_clk``, with status and the table command
+       registers. Settings writes pass into ``core_clk`` flops.
+   * - ``table_distributor``
+     - Takes a command from ``cfg_clk`` to ``core_clk`` and keeps its own copy,
+       broadcasts it to the four partitions, and clears ``BUSY`` when all four
+       have acknowledged. It repeats a command that a core reset interrupted.
+   * - ``timestamp_counter``
+     - 13-bit global time with the prescaler, broadcast to the partitions.
+   * - ``quality_engine``
+     - Folds load samples into one 256x64 state SRAM and queue-depth samples
+       into the other, by read, update and write on alternate cycles. It keeps
+       each source's band per port in flops, queues a port on any change of
+       either band, and broadcasts one (port, band) a cycle on ``quality_*``.
+   * - ``clock_divider``
+     - Makes ``cfg_clk`` from ``core_clk`` and ``cfg_phase``.
+
+Floorplan
+---------
+
+Sizes in the tables are in micrometres. Utilization counts the macros, as OpenROAD
+and the sign-off command do. The outline is fixed from the first synthesis.
+
+Partition
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 702.2 um2
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.6
+     - 280.9 um2
+   * - Ten macros
+     - 6 x 702.2 + 4 x 280.9
+     - 5,337 um2
+   * - Macros plus about 2,500 um2 of standard cells
+     - 5,337 + 2,500
+     - 7,837 um2
+   * - Core area at 54%
+     - 7,837 / 0.54
+     - 14,513 um2
+   * - Width at 1:1.1
+     - sqrt(14,513 / 1.1)
+     - 115
+   * - Height
+     - 1.1 x 115 = 126.5, rounded down
+     - 126
+   * - Utilization of 115 x 126
+     - 7,837 / 14,490
+     - 54.1%
+
+Note that the macro area is the same before and after the rebank
+(2 x 1,404.5 um2 for the two 256x128), so the rebank changes the macro count
+and the pin arrangement, not the outline.
+
+Data folds through the block so that the result leaves near where the hit came
+in. The descriptor SRAMs stand in the west column from the south edge up,
+mirrored so that their pins face east. The member pairs stand one above the
+other from the south-east corner, the two macros of a pair facing a 12 um
+channel that holds their address drivers and read registers. The flowlet
+regfiles stand in the middle of the north edge as two mirrored pairs, each
+around an 8 um channel, with 6 um between the pairs. The hit and result pins
+take the south edge between the descriptor column and the member pairs, and the
+quality vector, best-pick, flowlet decision and result logic fill the middle.
+Every macro has a 2 um halo and faces logic with its pin edge. Macro origins
+are snapped to a 2.16 um pitch, so the figures below move by up to that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin
+     - Arithmetic
+     - Result
+   * - West column (descriptors)
+     - 16.72 wide by 2 x 42.0 high
+     - 16.7 x 84.0
+   * - East block (member pairs)
+     - 16.72 + 12 + 16.72 wide by 2 x 42.0 + 2.16 high
+     - 45.4 x 86.2
+   * - North row (regfiles)
+     - 2 x (8.36 + 8 + 8.36) + 6 wide by 33.6 high
+     - 55.4 x 33.6
+   * - Middle width between the west column and the east block
+     - 115 - 16.72 - 45.44
+     - 52.8
+   * - South pin window, inside the halos
+     - 115 - (16.72 + 2) - (45.44 + 2)
+     - 48.8 for 141 pins
+   * - Worst horizontal line through macros
+     - 16.72 + 2 x 16.72
+     - 50.2 of 115, leaving 64.8
+   * - Worst vertical line through macros (member pair and regfile)
+     - 2 x 42.0 + 33.6
+     - 117.6 of 126, leaving 8.4 for the pair gap and the halos
+
+The room beyond the macros also holds the hold buffers that the SRAM inputs need
+at the fast corner.
+
+Pins are on two edges. The south edge has 141 (101 ``hit_`` and 40
+``result_``), and the north edge 219 (``table_`` 79, ``quality_`` 12,
+``time_`` 117, scan 9, clock and reset 2). At one pin every four M5 tracks
+(0.192 um), the south pins take 141 x 0.192 = 27 um of their 48.8 um window,
+and the north pins 219 x 0.192 = 42 um of the 115 um edge. Signals route on
+M1 to M6, and the supply pins are M6 straps.
+
+Top
+~~~
+
+The four partitions stand in a row along the south edge with channels of
+10 um (the limit is 12 um). A south strip of 4 um holds the port buffers, and the top's
+``hit_*`` and ``result_*`` ports sit right below the partition pins that they
+feed. A west column holds the quality engine and its two state SRAMs, stacked
+and mirrored with pins east. A north strip of 20 um holds the register block, the
+distributor and the timestamp counter, and runs the broadcast buses along the
+partitions' north edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Arithmetic
+     - Result
+   * - Width
+     - 35 (west column) + 4 x 115 + 3 x 10
+     - 525
+   * - Height
+     - 4 (south strip) + 126 + 20 (north strip)
+     - 150
+   * - Aspect ratio
+     - 525 / 150
+     - 3.5:1
+   * - West column
+     - 2 x 42.0 = 84.0 of SRAM height under the north strip (130), and
+       35 - 16.72 = 18.3 of width for the engine
+     - fits
+   * - Broadcast in the north strip
+     - 207 signals (``table_`` 78, ``quality_`` 12, ``time_`` 117) at the
+       M6 pitch of 0.064
+     - 13.2 of the 20
+
+The top has 201 north pins (AXI4-Lite 106, samples 50, scan 40, clocks,
+resets, ``cfg_phase`` and ``scan_en`` 5) and 564 south pins (4 x 141). Signals
+route on M1 to M7, and M8 and M9 carry power. The top grid lands on each
+partition's M6 supply pins.
+
+Budgets
+-------
+
+Port timing
+~~~~~~~~~~~
+
+The chip's budgets at the top pins are in Eppingen-ECMP integration notes,
+Port budgets. The top spends 50 ps on each crossing from a top pin to a
+partition pin, so the partition SDC is tighter by that much.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Top SDC
+     - Crossing
+     - Partition SDC
+   * - ``hit_*`` inputs
+     - 650 ps input delay
+     - 50 ps
+     - 700 ps input delay
+   * - ``hit_ready``
+     - 650 ps output delay
+     - 50 ps
+     - 700 ps output delay
+   * - ``result_*`` outputs
+     - 450 ps output delay
+     - 50 ps
+     - 500 ps output delay
+
+The north broadcast is registered at both ends. Of its cycle, 600 ps belong to
+the top and 400 ps to the partition, so the partition SDC has 600 ps of input
+delay on the north inputs and 600 ps of output delay on ``table_done``. The
+50 ps crossing is a few micrometres of the south strip and one buffer. With
+700 ps of input delay and 30 ps of uncertainty, the partition has 270 ps from a
+``hit_*`` pin to the H register.
+
+Core paths
+~~~~~~~~~~
+
+A ``core_clk`` path has 1,000 - 30 = 970 ps before OCV.
+
+* The member address (S4) holds the 11-bit add, the pair decode and about
+  60 um of wire to four macros, against the SRAM's address setup of 50 ps
+  derated by 10% to 55 ps. That leaves 915 ps for clock-to-output, logic and
+  wire. The multiply stays in S3, because the multiply, both adds and the wire
+  in one stage come to about 1,010 ps.
+* The flowlet loop (S7) holds the one-hot 16-bit select, the 13-bit age compare
+  and the keep-or-move choice, about 650 ps at SS with OCV and uncertainty.
+* The member read (S5) holds the SRAM read of 218 ps and the wire to the row
+  register.
+
+Clock
+~~~~~
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps, with 5% OCV. Partition
+insertion delay is about 200 ps, and the top's tree balances its own flops to
+it, so the north broadcast and the hit crossing see little skew. The SRAM
+inputs have a hold time of 50 ps, which needs hold buffers at the fast corner.
+
+IR drop
+~~~~~~~
+
+The 3% limit per rail is shared between the levels, because their drops add.
+The partition gets 0.5% (3.5 mV of 0.7 V), fed at its M6 pins, and the top gets
+2.5% (17.5 mV). The top is fed on M9 from the chip grid, each rail on its own
+array of feed points with a 40 um pitch. Each ``fakeram_256x64`` counts 3 mW
+and each ``fakeregfile_128x64`` 2.5 mW at full rate, on top of what their
+Liberty states.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Arithmetic
+     - Macro power
+   * - Partition
+     - 6 x 3 + 4 x 2.5
+     - 28 mW
+   * - Top, own macros
+     - 2 x 3
+     - 6 mW
+   * - Top with four partitions
+     - 4 x 28 + 6
+     - 118 mW
+
+The kit's SRAM Liberty also states about 2.7 mW of clock power per clock pin at
+full rate (1.345 pJ for each edge), which the sign-off command adds. Every macro
+clock is therefore gated by its access enable.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+At most 32% of the cells at each level are SLVT. LVT and RVT are free.
+
+Figures from the SRAM models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` have a single typical
+Liberty view (0.7 V, 25 C), which the flow uses at every corner. Their read
+delay, setup and hold, and their power, are therefore the same at SS and FF.
+Every figure above that includes an SRAM (the member address and read budgets,
+the hold buffers and the macro power for IR drop) is an estimate, and so are
+the timing and IR results that the flow reports on those paths.
+
+Throughput
+----------
+
+At 1.6 Tb/s and 1 GHz a pipeline delivers 1,600 bits, or 200 bytes, a cycle. A
+packet of ``L`` bytes occupies ``L + 20`` bytes on the line, counting preamble
+and inter-packet gap, so it arrives in ``(L + 20) / 200`` cycles. At the
+smallest line-rate size of 200 bytes that is 1.1 cycles, so hits arrive in at
+most 200 / 220 = 91% of cycles. The other 9% are free cycles.
+
+A table command takes the next cycle without a hit and forces one only after
+64 cycles without any. The sweep takes idle regfile ports and forces a cycle
+only after 64 cycles without progress. At line rate a free cycle comes every
+eleven cycles on average, so neither forces a cycle. With every pipe saturated
+by dynamic hits alone, the sweep costs one cycle in 65, which is
+64 / 65 = 0.985 results a cycle. A table command costs at most one cycle in
+any load.
+
+Verification plan
+-----------------
+
+The specification and the Python reference model (``model/``) come before the
+RTL. The self-checking testbench drives the top, checks every result against
+the model's rules, and tests each partition where it stands. Every run prints
+``FIGURE latency_cycles``, the worst latency from hit register to result
+register over the results that met no back-pressure and no write slot. The
+workload run also prints ``FIGURE results_per_cycle``, the results accepted per
+pipe and cycle over whole cycles from the first measured result to the last.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What it covers
+   * - ``+test=workload``
+     - All four pipes busy, no table writes. Throughput and the activity for
+       power.
+   * - ``+test=flowlet``
+     - The same flow at gaps of 1 to 8 cycles with ticks between, and two
+       entries of one regfile row three cycles apart.
+   * - ``+test=tables``
+     - Row writes and their neighbours, 1,024 two-member groups, a 3-member
+       group, and table writes under full offered load.
+   * - ``+test=core_reset``
+     - ``core_rst_n`` alone in mid-traffic and in mid-command, with a lookup in
+       all four pipes and an access in the first cycle after the reset.
+   * - ``+test=cfg_reset``
+     - ``cfg_rst_n`` alone in mid-traffic and in mid-command, with no flowlet
+       moved and an AXI4-Lite access in the first cycle after the reset.
+   * - ``+test=power_up``
+     - Both resets together, then each alone, from all-ones SRAM contents.
+   * - ``+test=ties``
+     - New flowlets on equal bands spread over all four slots.
+   * - ``+test=quality``
+     - Averages, bands, the drop rule and samples for one port on both buses in
+       the same cycle.
+   * - ``+test=backpressure``
+     - ``result_ready`` held low in patterns, with results in hit order.
+   * - ``+test=axi``
+     - Every register, every response and ``BUSY`` refusals.
+   * - ``+test=long_idle``
+     - Flows idle past the timestamp wrap move to the best candidate.
+
+The project's own scripts cover a scan shift simulation through every chain, a
+four-state reset simulation in which no control output is unknown, flat timing
+of the top with the four partitions, and the floorplan and scan targets
+(utilization, keep-outs, pin sides, macro orientation, chains, routing layers,
+Vt mix and the absence of the withdrawn shape). The sign-off command judges the
+rest.
+
+Reference model
+~~~~~~~~~~~~~~~
+
+The model is bit-exact at the transaction level and not cycle-accurate. It has
+the tables, the resolution rules, the flowlet entries with the sweep's
+guarantee, the quality engine with its drop rule, the time base and the
+registers with their AXI4-Lite responses. Its tests run with::
+
+    python3 -m pytest tests/test_model.py
+
+You can print the reference results for a case file with::
+
+    cd model && python3 -m ecmp_model ../tests/cases/long_idle.case
+
+A case file has one command a line, and ``#`` starts a comment.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - Effect
+   * - ``write ADDRESS DATA [STROBE]``
+     - AXI4-Lite write, prints the response
+   * - ``read ADDRESS``
+     - AXI4-Lite read, prints the response and data
+   * - ``table SELECT ADDRESS DATA``
+     - programs a table command with 64-bit data and lets it complete
+   * - ``settle``
+     - completes a command started with a write of ``GO``
+   * - ``advance CYCLES`` and ``ticks TICKS``
+     - advances time
+   * - ``sample [load=PORT:VALUE] [depth=PORT:VALUE]``
+     - one cycle of both sample buses
+   * - ``band PORT``
+     - prints the port's band
+   * - ``hit pipe=P group=G hash_a=A hash_b=B length=L [acl_override=1 acl_group=G]``
+     - resolves one hit and prints the result
+   * - ``core_reset`` and ``cfg_reset``
+     - a pulse of one reset
+
+A table command takes effect when it completes (``table`` or ``settle``), so a
+hit that the testbench issues between ``GO`` and ``BUSY`` returning to 0 must be
+accepted with either row. A dynamic result is marked ``unspecified`` when its group breaks the row rules,
+and ``unsettled`` when a candidate's band changed less than 32 cycles earlier,
+so that a band update may or may not have reached the partition.
