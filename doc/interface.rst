@@ -68,7 +68,15 @@ not reset, and completes it in all four partitions. ``TABLE_CONTROL.BUSY`` reads
 
 A settings write that the AXI4-Lite slave accepted before ``core_rst_n`` went
 low is held, applied once the core domain leaves reset (after the reset values
-are loaded), and answered only then.
+are loaded), and answered only then. The readies fall on the first ``cfg_clk``
+edge that samples ``core_rst_n`` low, and a transfer on that edge is still
+taken. A settings write is answered only on a ``cfg_clk`` edge where
+``core_rst_n`` and the top's registered core reset are both high, so a reset
+that is already asserted never undoes an answered write.
+
+The command registers read 0 after ``cfg_rst_n`` even while ``BUSY`` reads 1.
+A settings write that is outstanding when ``cfg_rst_n`` falls gets no response
+and may or may not be applied.
 
 Modes
 -----
@@ -407,6 +415,9 @@ accepted sample:
 ``average = average + ((value << 8) - average) / 8``, with the division
 rounding toward minus infinity (an arithmetic shift right by 3), and the
 result kept in 24 bits.
+
+A new threshold value is used from the next accepted sample of that source.
+Bands already held are not recomputed when a threshold is written.
 
 The source's band is the number of its seven thresholds (``LOAD_THRESHOLD1`` to
 ``7`` or ``DEPTH_THRESHOLD1`` to ``7``) that are less than or equal to

@@ -1,0 +1,125 @@
+// Quality source average and bands
+
+module quality_source (
+  input  logic         core_clk,
+  input  logic         core_reset_n,
+  input  logic         scan_en,
+
+  input  logic         clearing,
+  input  logic [7:0]   clear_address,
+  input  logic         ready,
+
+  input  logic         sample_valid,
+  input  logic [7:0]   sample_port,
+  input  logic [15:0]  sample_value,
+  input  logic [111:0] threshold,
+
+  input  logic [7:0]   lookup_port,
+  output logic [2:0]   lookup_band,
+  output logic         change_valid,
+  output logic [7:0]   change_port,
+  output logic [15:0]  dropped
+);
+
+  logic               take;
+  logic               drop;
+  logic               reading;
+  logic               updating;
+  logic [7:0]         port;
+  logic [15:0]        value;
+  logic [63:0]        read_data;
+  logic [23:0]        average;
+  logic signed [24:0] difference;
+  logic [23:0]        average_next;
+  logic               checking;
+  logic [7:0]         check_port;
+  logic [15:0]        level;
+  logic [2:0]         band_next;
+  logic [255:0][2:0]  band;
+
+  // Take one sample every two cycles
+  assign take = ready && sample_valid && !reading;
+  assign drop = ready && sample_valid && reading;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      reading <= 1'b0;
+      updating <= 1'b0;
+      checking <= 1'b0;
+    end else begin
+      reading <= take;
+      updating <= reading;
+      checking <= updating;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (take) begin
+      port <= sample_port;
+      value <= sample_value;
+    end
+  end
+
+  // Count dropped samples, saturating
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      dropped <= '0;
+    end else if (drop && dropped != 16'hFFFF) begin
+      dropped <= dropped + 16'd1;
+    end
+  end
+
+  // Read the average, then write it back updated in the next cycle
+  // The next sample reads on the edge after the write, so a sample for the
+  // same port two cycles later sees the new average without a bypass.
+  sram_256x64 u_state (
+    .clock       (core_clk),
+    .test_enable (scan_en),
+    .enable      (clearing || reading || updating),
+    .write_enable(clearing || updating),
+    .address     (clearing ? clear_address : port),
+    .write_data  (clearing ? 64'd0 : {40'd0, average_next}),
+    .read_data   (read_data)
+  );
+
+  // Fold the sample into the average
+  assign average = read_data[23:0];
+  assign difference = $signed({1'b0, value, 8'd0}) - $signed({1'b0, average});
+  assign average_next = average + 24'(difference >>> 3);
+
+  always_ff @(posedge core_clk) begin
+    if (updating) begin
+      check_port <= port;
+      level <= average_next[23:8];
+    end
+  end
+
+  // Count the thresholds at or below the level
+  always_comb begin
+    band_next = '0;
+    for (int j = 0; j < 7; j++) begin
+      if (threshold[16*j +: 16] <= level) begin
+        band_next = band_next + 3'd1;
+      end
+    end
+  end
+
+  // Store the band and flag a change
+  assign change_port = check_port;
+  assign change_valid = checking && band_next != band[check_port];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      band <= '0;
+    end else begin
+      for (int p = 0; p < 256; p++) begin
+        if (change_valid && check_port == 8'(p)) begin
+          band[p] <= band_next;
+        end
+      end
+    end
+  end
+
+  assign lookup_band = band[lookup_port];
+
+endmodule
