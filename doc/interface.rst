@@ -317,7 +317,11 @@ Hit and result transfers
 ------------------------
 
 A transfer takes place on a rising edge of ``core_clk`` where valid and ready
-are both high. ``hit_ready`` comes straight from a flop, so the lookup stage
+are both high. ``hit_ready`` and ``result_valid`` go low on the edge at which
+the core reset reaches the partition's own reset register, and stay low until
+the flowlet clear and any held table command are done. ``hit_ready`` can fall
+one cycle earlier than the FIFO's free entries strictly require, because the
+partition counts a hit in every cycle in which ``hit_ready`` is high. ``hit_ready`` comes straight from a flop, so the lookup stage
 may use it in the same cycle. ``hit_ready`` is low during reset, during the
 flowlet clear, while the result FIFO's free entries do not cover the packets in
 flight, and for single cycles taken as write slots (see Table commands) or by
@@ -392,7 +396,8 @@ ticks or more before its age can reach 8,192 ticks, using regfile ports that the
 pipeline leaves idle. An entry that a packet in flight is about to write is
 skipped in that pass. The sweep visits every row within 32,768 cycles. If it
 has made no progress for 64 cycles, the partition holds ``hit_ready`` low for
-one cycle to make room. Because a timeout is at most 4,096 ticks and a tick is
+one cycle to make room. The sweep relies on the 4,096-tick limit of the timeouts.
+Because a timeout is at most 4,096 ticks and a tick is
 at least 16 cycles, every flow idle for at least its timeout moves to the best
 candidate, however long the idle time.
 
@@ -467,7 +472,10 @@ Table commands
 ~~~~~~~~~~~~~~
 
 Writing 1 to ``TABLE_CONTROL.GO`` starts a command with the contents of the
-command registers. The distributor sends it to all four partitions with a
+command registers. The distributor sends one command at a time, and never a new
+one before every partition has pulsed ``table_done``. A command sent again
+after ``core_rst_n`` reaches each partition before its 128-cycle flowlet clear
+ends, and a ``table_valid`` in the partition's last reset cycle is kept. The distributor sends it to all four partitions with a
 one-cycle ``table_valid``. A partition writes the command in the next cycle in
 which it takes no hit. If no such cycle comes within 64 cycles, it holds
 ``hit_ready`` low for one cycle. It then pulses ``table_done``. When all four
