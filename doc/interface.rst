@@ -46,6 +46,11 @@ Hold each reset low for at least 2 cycles of its own clock, and keep
      - every AXI4-Lite ready is low; lookups, samples and a table command that
        the distributor already holds go on unchanged
 
+From the second cycle of each reset on, ``hit_ready``, ``result_valid``, the
+AXI4-Lite readies and valids and ``scan_out`` are always 0 or 1.
+``result_next_hop``, ``result_port``, ``result_length``, ``axi_rdata``,
+``axi_rresp`` and ``axi_bresp`` are defined only while their valid is high.
+
 After ``core_rst_n`` is released:
 
 * each partition writes zero into all 2,048 flowlet entries (128 cycles, all
@@ -464,8 +469,10 @@ Tables
      - entry (11 bits)
      - the entry in bits 15:0
 
-Descriptor and member commands write whole 64-bit rows, so software must supply
-both halves. Address bits beyond a table's width are ignored. A
+Neither reset clears the descriptor or member tables. A hit whose group or
+member row has not been written since power-up returns an undefined member, so
+every group must be written before hits are sent to it. Descriptor and member
+commands write whole 64-bit rows, so software must supply both halves. Address bits beyond a table's width are ignored. A
 ``TABLE_SELECT`` of 3 is refused when ``GO`` is written.
 
 Table commands
