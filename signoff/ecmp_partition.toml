@@ -33,7 +33,7 @@ output_ns = [0.0, 0.7]
 [[timing.port]]
 name = ["result_*"]
 modes = ["func"]
-input_ns = [0.0, 0.7]
+input_ns = [0.0, 0.55]
 output_ns = [0.0, 0.5]
 
 # north broadcast, registered at both ends, 600 ps in the top

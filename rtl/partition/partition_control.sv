@@ -34,6 +34,7 @@ module partition_control (
   logic       pending;
   logic [5:0] wait_count;
   logic       force_slot;
+  logic       taken;
   logic [3:0] count;
   logic [3:0] count_next;
   logic [3:0] count_ahead;
@@ -104,10 +105,20 @@ module partition_control (
     end
   end
 
-  assign force_slot = pending && !clearing && (wait_count == 6'd63) && hit_accept;
+  // The forced slot ignores whether a hit comes in this cycle, because
+  // hit_valid arrives late. A slot taken in the same cycle wastes the bubble.
+  assign force_slot = pending && !clearing && (wait_count == 6'd63);
 
-  // count hits in flight and in the result FIFO
-  assign count_next = count + {3'd0, hit_accept} - {3'd0, result_taken};
+  // count hits past the hit register and in the result FIFO
+  always_ff @(posedge clock) begin
+    if (reset) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= hit_accept;
+    end
+  end
+
+  assign count_next = count + {3'd0, taken} - {3'd0, result_taken};
 
   always_ff @(posedge clock) begin
     if (reset) begin
@@ -117,9 +128,9 @@ module partition_control (
     end
   end
 
-  // Count a hit in every cycle that ready is high, to keep the late
-  // hit_valid out of the room check.
-  assign count_ahead = count + {3'd0, hit_ready} - {3'd0, result_taken};
+  // Count a hit in every cycle that ready is high, and the hit register's
+  // own one, to keep the late hit_valid out of the room check.
+  assign count_ahead = count + {3'd0, taken} + {3'd0, hit_ready} - {3'd0, result_taken};
   assign room = (count_ahead <= 4'd11);
   assign run_next = (phase == PHASE_RUN) || ((phase == PHASE_SETTLE) && !pending && !table_valid && !command_in_flight);
 
