@@ -1,0 +1,114 @@
+# Eppingen-ECMP implementation
+
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+KIT := build/kit
+YOSYS ?= yosys
+OPENROAD ?= openroad
+PYTHON ?= python3
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+LEVEL ?= ecmp_partition
+LEVELS := ecmp_partition ecmp_top
+
+export PLATFORM_DIR KIT
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+STAMP = $(PYTHON) flow/stamp.py
+FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
+RTL_ecmp_partition = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
+RTL_ecmp_top = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
+ABSTRACT := build/ecmp_partition/abstract
+
+.PHONY: all kit synth floorplan place abstract images check-floorplan ci-flow FORCE
+.DELETE_ON_ERROR:
+
+all: place-ecmp_partition place-ecmp_top images
+
+# Library set
+$(KIT)/stamp: FORCE
+	@$(STAMP) $@ flow/kit.py text:$(PLATFORM_DIR)
+
+$(KIT)/ss.list: $(KIT)/stamp
+	$(PYTHON) flow/kit.py $(PLATFORM_DIR) $(KIT)
+	@touch $@
+
+kit: $(KIT)/ss.list
+
+# Stages of one level
+define level_rules
+build/$(1)/1_synth.stamp: $(KIT)/ss.list FORCE
+	@$$(STAMP) $$@ flow/synth.tcl flow/$(1)/setup.tcl $(KIT)/ss.list $$(RTL_$(1))
+
+build/$(1)/1_synth.v: build/$(1)/1_synth.stamp
+	@mkdir -p build/$(1)/logs
+	@rm -f $$@
+	LEVEL=$(1) OUTPUT=$$@ $(YOSYS) -c flow/synth.tcl -l build/$(1)/logs/1_synth.log >/dev/null
+
+build/$(1)/2_floorplan.stamp: build/$(1)/1_synth.v $(BLOCK_VIEWS_$(1)) FORCE
+	@$$(STAMP) $$@ $$< $(BLOCK_VIEWS_$(1)) flow/floorplan.tcl flow/$(1)/setup.tcl flow/$(1)/floorplan.tcl constraints/$(1)/func.sdc $(FLOW_LIBRARY) $(KIT)/lef.list $(KIT)/ff.list
+
+build/$(1)/2_floorplan.odb: build/$(1)/2_floorplan.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/floorplan.tcl 2>&1 | tee build/$(1)/logs/2_floorplan.log
+	@test -f $$@
+
+build/$(1)/3_1_global_place.stamp: build/$(1)/2_floorplan.odb FORCE
+	@$$(STAMP) $$@ $$< flow/global_place.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(FLOW_LIBRARY)
+
+build/$(1)/3_1_global_place.odb: build/$(1)/3_1_global_place.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/global_place.tcl 2>&1 | tee build/$(1)/logs/3_1_global_place.log
+	@test -f $$@
+
+build/$(1)/3_place.stamp: build/$(1)/3_1_global_place.odb FORCE
+	@$$(STAMP) $$@ $$< flow/detail_place.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(FLOW_LIBRARY)
+
+build/$(1)/3_place.odb: build/$(1)/3_place.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/detail_place.tcl 2>&1 | tee build/$(1)/logs/3_place.log
+	@test -f $$@
+
+synth-$(1): build/$(1)/1_synth.v
+floorplan-$(1): build/$(1)/2_floorplan.odb
+global-place-$(1): build/$(1)/3_1_global_place.odb
+place-$(1): build/$(1)/3_place.odb
+endef
+
+BLOCK_VIEWS_ecmp_top := $(ABSTRACT)/ecmp_partition.lef $(ABSTRACT)/ecmp_partition_ss.lib $(ABSTRACT)/ecmp_partition_ff.lib
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth: synth-$(LEVEL)
+floorplan: floorplan-$(LEVEL)
+place: place-$(LEVEL)
+
+# Views of the placed partition for the top
+$(ABSTRACT)/stamp: build/ecmp_partition/3_place.odb FORCE
+	@$(STAMP) $@ $< flow/abstract.tcl constraints/ecmp_partition/func.sdc $(FLOW_LIBRARY)
+
+$(ABSTRACT)/ecmp_partition.lef $(ABSTRACT)/ecmp_partition_ss.lib $(ABSTRACT)/ecmp_partition_ff.lib $(ABSTRACT)/ecmp_partition_tt.lib &: $(ABSTRACT)/stamp
+	@rm -f $(ABSTRACT)/*.lib $(ABSTRACT)/*.lef
+	for corner in ss ff tt; do \
+	    CORNER=$$corner LEVEL=ecmp_partition BUILD=build/ecmp_partition $(OPENROAD) -no_init -exit flow/abstract.tcl \
+	        2>&1 | tee build/ecmp_partition/logs/abstract_$$corner.log || exit 1; \
+	done
+	@test -f $(ABSTRACT)/ecmp_partition_tt.lib
+
+abstract: $(ABSTRACT)/ecmp_partition_ff.lib
+
+# Floorplan and scan targets of a placed level
+check-floorplan: build/$(LEVEL)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --database $< --floorplan build/$(LEVEL)/2_floorplan.odb
+
+# Layout pictures
+images: doc/images/ecmp_partition_placed.png doc/images/ecmp_top_placed.png
+
+doc/images/%_placed.png: build/%/3_place.odb flow/image.py
+	BUILD=build/$* $(OPENROAD) -no_init -exit flow/export_def.tcl
+	$(KLAYOUT_PYTHON) flow/image.py build/$*/3_place.def $(KIT)/lef.list $@ $(if $(filter ecmp_top,$*),$(ABSTRACT)/ecmp_partition.lef)
+
+# Partition through global placement, with its checks
+ci-flow: build/ecmp_partition/3_1_global_place.odb
+	LEVEL=ecmp_partition BUILD=build/ecmp_partition STAGE=3_1_global_place $(OPENROAD) -no_init -exit flow/check.tcl \
+	    2>&1 | tee build/ecmp_partition/logs/ci_checks.log
+	$(PYTHON) scripts/check_floorplan.py --level ecmp_partition --database build/ecmp_partition/3_1_global_place.odb \
+	    --floorplan build/ecmp_partition/2_floorplan.odb

@@ -1,0 +1,119 @@
+# Flow library
+
+set ::level $::env(LEVEL)
+set ::kit $::env(KIT)
+set ::build $::env(BUILD)
+set ::platform $::env(PLATFORM_DIR)
+set ::reports $::build/reports
+set ::block_lefs {}
+set ::block_libs {}
+file mkdir $::reports
+
+set_thread_count 4
+
+# Output pins of the cell Liberty carry timing groups that OpenSTA ignores
+suppress_message STA 1212
+
+# The fast RVT XOR and half adder views have arcs that the slow views lack
+suppress_message STA 1111
+
+# Every corner reads the same typical view of each macro
+suppress_message STA 1140
+
+proc read_list {path} {
+    set handle [open $path]
+    set lines [split [string trim [read $handle]] "\n"]
+    close $handle
+    return $lines
+}
+
+# Read LEF and both corners, plus the views of hardened blocks
+proc load_libraries {{read_lefs 1}} {
+    if {$read_lefs} {
+        foreach lef [read_list $::kit/lef.list] {
+            read_lef $lef
+        }
+        foreach lef $::block_lefs {
+            read_lef $lef
+        }
+    }
+    define_corners ss ff
+    foreach corner {ss ff} {
+        foreach lib [read_list $::kit/$corner.list] {
+            read_liberty -corner $corner $lib
+        }
+        if {[dict exists $::block_libs $corner]} {
+            read_liberty -corner $corner [dict get $::block_libs $corner]
+        }
+    }
+}
+
+proc read_constraints {} {
+    read_sdc constraints/$::level/func.sdc
+}
+
+proc set_parasitic_estimates {} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+}
+
+proc write_stage {name} {
+    write_db $::build/$name.odb
+    puts "flow: wrote $::build/$name.odb"
+}
+
+# Worst slack over both corners, in ps
+proc report_stage_timing {stage} {
+    set report $::reports/${stage}_timing.txt
+    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 -corner ss > $report
+    report_checks -path_delay min -group_path_count 5 -digits 1 -corner ff >> $report
+    set wns [sta::worst_slack_cmd max]
+    set tns [sta::total_negative_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set line [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage \
+        [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
+    puts "flow: $line"
+    set handle [open $::reports/${stage}_figures.txt w]
+    puts $handle "wns_ps [format %.1f [sta::time_sta_ui $wns]]"
+    puts $handle "tns_ps [format %.1f [sta::time_sta_ui $tns]]"
+    puts $handle "hold_wns_ps [format %.1f [sta::time_sta_ui $hold]]"
+    close $handle
+}
+
+# Instance and area counts by kind
+proc report_cells {stage} {
+    set block [ord::get_db_block]
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set cells 0
+    set cell_area 0.0
+    set macros 0
+    set macro_area 0.0
+    set vts [dict create L 0 R 0 SL 0]
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+        if {[$master isBlock]} {
+            incr macros
+            set macro_area [expr {$macro_area + $area}]
+            continue
+        }
+        if {[string match TAPCELL* [$master getName]]} continue
+        incr cells
+        set cell_area [expr {$cell_area + $area}]
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} [$master getName] -> vt]} {
+            dict incr vts $vt
+        }
+    }
+    set slvt_pct [expr {$cells ? 100.0 * [dict get $vts SL] / $cells : 0}]
+    set line [format "%s: %d cells, %.1f um2 cell area, %d macros, %.1f um2 macro area, LVT %d RVT %d SLVT %d (%.1f%% SLVT)" \
+        $stage $cells $cell_area $macros $macro_area [dict get $vts L] [dict get $vts R] [dict get $vts SL] $slvt_pct]
+    puts "flow: $line"
+    set handle [open $::reports/${stage}_cells.txt w]
+    puts $handle "cells $cells"
+    puts $handle "cell_area_um2 [format %.1f $cell_area]"
+    puts $handle "macros $macros"
+    puts $handle "macro_area_um2 [format %.1f $macro_area]"
+    puts $handle "slvt_pct [format %.1f $slvt_pct]"
+    close $handle
+}
+source flow/lib/scan.tcl
