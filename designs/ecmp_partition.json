@@ -1,23 +1,66 @@
 {
   "top": "ecmp_partition",
-  "files": ["rtl/common/*.sv", "rtl/partition/*.sv"],
+  "files": [
+    "rtl/common/*.sv",
+    "rtl/partition/*.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "core_clk", "period_ns": 1.0, "target_ns": 1.0}],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "ecmp_tb",
-    "files": ["rtl/top/*.sv", "tb/*.sv"],
+    "files": [
+      "rtl/top/*.sv",
+      "tb/ecmp_model_pkg.sv",
+      "tb/ecmp_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_partition0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=flowlet",
+      "+test=tables",
+      "+test=core_reset",
+      "+test=cfg_reset",
+      "+test=power_up",
+      "+test=ties",
+      "+test=quality",
+      "+test=backpressure",
+      "+test=axi",
+      "+test=long_idle"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ecmp_model/*.py",
-  "macros": ["fakeram_256x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/ecmp_partition/setup.tcl", "sdc": ["constraints/ecmp_partition/func.sdc"]},
-  "goal": {"figure": "bench_results_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/ecmp_partition/setup.tcl",
+    "sdc": [
+      "constraints/ecmp_partition/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_results_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
