@@ -43,7 +43,7 @@ yosys hierarchy -check -top $level
 yosys synth -top $level -flatten -booth -run :fine
 yosys memory_map
 yosys opt -full -purge
-yosys techmap
+yosys techmap -map +/techmap.v -map +/choices/kogge-stone.v
 yosys opt -fast -purge
 
 # Gate wide enable registers

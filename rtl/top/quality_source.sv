@@ -23,13 +23,14 @@ module quality_source (
 
   logic               take;
   logic               drop;
+  logic               dropping;
   logic               reading;
   logic               updating;
   logic [7:0]         port;
   logic [15:0]        value;
   logic [63:0]        read_data;
   logic [23:0]        average;
-  logic signed [24:0] difference;
+  logic [26:0]        weighted_sum;
   logic [23:0]        average_next;
   logic               checking;
   logic [7:0]         check_port;
@@ -61,10 +62,20 @@ module quality_source (
   end
 
   // Count dropped samples, saturating
+  // The drop is registered before the count, because sample_valid arrives
+  // 500 ps into the cycle.
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      dropping <= 1'b0;
+    end else begin
+      dropping <= drop;
+    end
+  end
+
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       dropped <= '0;
-    end else if (drop && dropped != 16'hFFFF) begin
+    end else if (dropping && dropped != 16'hFFFF) begin
       dropped <= dropped + 16'd1;
     end
   end
@@ -83,9 +94,11 @@ module quality_source (
   );
 
   // Fold the sample into the average
+  // average + ((value << 8) - average) >>> 3 equals (7 * average + (value << 8)) >> 3,
+  // which needs one carry chain after the SRAM instead of two.
   assign average = read_data[23:0];
-  assign difference = $signed({1'b0, value, 8'd0}) - $signed({1'b0, average});
-  assign average_next = average + 24'(difference >>> 3);
+  assign weighted_sum = {average, 3'd0} - {3'd0, average} + {3'd0, value, 8'd0};
+  assign average_next = weighted_sum[26:3];
 
   always_ff @(posedge core_clk) begin
     if (updating) begin
