@@ -112,3 +112,39 @@ ci-flow: build/ecmp_partition/3_1_global_place.odb
 	    2>&1 | tee build/ecmp_partition/logs/ci_checks.log
 	$(PYTHON) scripts/check_floorplan.py --level ecmp_partition --database build/ecmp_partition/3_1_global_place.odb \
 	    --floorplan build/ecmp_partition/2_floorplan.odb
+# Project checks
+SIGNOFF ?= signoff
+PYTEST ?= $(PYTHON) -m pytest
+MACROS_ecmp_partition := 10
+MACROS_ecmp_top := 6
+
+check-reset:
+	$(PYTHON) tests/four_state/run_four_state.py --work build/checks/four_state
+
+check-reset-fault:
+	! $(PYTHON) tests/four_state/run_four_state.py --work build/checks/four_state_fault --patch tests/faults/axi_bvalid_no_reset.patch
+
+check-netlist: build/$(LEVEL)/1_synth.v $(KIT)/ss.list
+	$(PYTHON) scripts/check_netlist.py $< $(wildcard $(KIT)/*.list) --macros $(MACROS_$(LEVEL))
+
+check-vt: build/$(LEVEL)/1_synth.v
+	$(PYTHON) scripts/check_vt.py $<
+
+# Landing checks, the README's test command
+ci-signoff-%:
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci/$*
+
+ci-early: ci-flow build/ecmp_top/1_synth.v
+	$(SIGNOFF) run signoff/ecmp_partition.toml --early build/ecmp_partition/3_1_global_place.odb
+	$(SIGNOFF) run signoff/ecmp_top.toml --early build/ecmp_top/1_synth.v
+
+test:
+	$(PYTEST) -q tests
+	$(MAKE) ci-signoff-ecmp_partition
+	$(MAKE) ci-signoff-ecmp_top
+	$(MAKE) ci-early
+	$(MAKE) check-netlist LEVEL=ecmp_partition
+	$(MAKE) check-vt LEVEL=ecmp_partition
+	$(MAKE) check-reset
+
+.PHONY: check-reset check-reset-fault check-netlist check-vt ci-early test
