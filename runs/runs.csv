@@ -11,3 +11,5 @@ t01_grid_1p728,2026-12-20,uncommitted,ecmp_top,3_place,-262.1,-141858.7,1.1,0.10
 c01_moved_pin,2026-12-20,uncommitted,ecmp_partition,check,,,,,,,14745
 rebuild_partition,2026-12-20,uncommitted,ecmp_partition,3_place,-32.0,-58.7,-4.0,0.10,,7352,14741
 rebuild_top,2026-12-20,uncommitted,ecmp_top,3_place,-255.8,-138018.3,1.1,0.10,,58223,16720
+p05_kogge_stone,2026-12-20,0e29f07,ecmp_partition,3_place,19.0,0.0,-4.9,,,7356.5,14793
+t02_kogge_stone,2026-12-20,0e29f07,ecmp_top,3_place,-91.1,-11214.9,0.7,,,,16036
