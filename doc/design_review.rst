@@ -1,8 +1,9 @@
 Eppingen-ECMP design review
 ===========================
 
-Before design work, the plan was reviewed against the requirements by people
-who had no part in it. Later changes to the architecture get the same review.
+Before design work, the plan was reviewed against the requirements alone,
+independently of its writing. Later changes to the architecture get the same
+review.
 The tables give each fault that was found, with the case that shows it, its
 severity, the fix that the specification now carries, and the testbench run,
 reference model test or flow run that covers it. Bench runs are named by their
