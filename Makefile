@@ -134,9 +134,9 @@ check-vt: build/$(LEVEL)/1_synth.v
 ci-signoff-%:
 	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci/$*
 
-ci-early: ci-flow build/ecmp_top/1_synth.v
+ci-early: ci-flow build/ecmp_top/1_synth.v abstract
 	$(SIGNOFF) run signoff/ecmp_partition.toml --early build/ecmp_partition/3_1_global_place.odb
-	$(SIGNOFF) run signoff/ecmp_top.toml --early build/ecmp_top/1_synth.v
+	$(SIGNOFF) run signoff/ecmp_top.toml --early build/ecmp_top/1_synth.v -D partition_views=$(ABSTRACT)
 
 test:
 	$(PYTEST) -q tests
