@@ -45,14 +45,16 @@
       "+test=quality",
       "+test=backpressure",
       "+test=axi",
-      "+test=long_idle"
+      "+test=long_idle",
+      "+test=bands"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ecmp_model/*.py",
   "macros": [
     "fakeram_256x64",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "ecmp_partition"
   ],
   "platform": "asap7",
   "flow": {
