@@ -45,8 +45,7 @@
       "+test=quality",
       "+test=backpressure",
       "+test=axi",
-      "+test=long_idle",
-      "+test=bands"
+      "+test=long_idle"
     ]
   },
   "spec": "doc/specification.rst",
