@@ -132,7 +132,7 @@ check-vt: build/$(LEVEL)/1_synth.v
 
 # Landing checks, the README's test command
 ci-signoff-%:
-	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci/$*
+	$(SIGNOFF) run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci/$*
 
 ci-early: ci-flow build/ecmp_top/1_synth.v abstract
 	$(SIGNOFF) run signoff/ecmp_partition.toml --early build/ecmp_partition/3_1_global_place.odb

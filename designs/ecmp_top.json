@@ -45,7 +45,8 @@
       "+test=quality",
       "+test=backpressure",
       "+test=axi",
-      "+test=long_idle"
+      "+test=long_idle",
+      "+test=bands"
     ]
   },
   "spec": "doc/specification.rst",

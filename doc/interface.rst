@@ -324,7 +324,9 @@ Hit and result transfers
 A transfer takes place on a rising edge of ``core_clk`` where valid and ready
 are both high. ``hit_ready`` and ``result_valid`` go low on the edge at which
 the core reset reaches the partition's own reset register, and stay low until
-the flowlet clear and any held table command are done. ``hit_ready`` can fall
+the flowlet clear and any held table command are done. Without a held table
+command, ``hit_ready`` rises on all four pipes on the edge 130 cycles after
+the edge that samples ``core_rst_n`` high. ``hit_ready`` can fall
 one cycle earlier than the FIFO's free entries strictly require, because the
 partition counts a hit in every cycle in which ``hit_ready`` is high. ``hit_ready`` comes straight from a flop, so the lookup stage
 may use it in the same cycle. ``hit_ready`` is low during reset, during the
@@ -340,7 +342,9 @@ cycles, and never more than 10, when the result FIFO is empty and no write slot
 falls between. The partition resolves one hit per cycle when ``result_ready``
 stays high, except for the single cycles taken as write slots and by the
 flowlet sweep. With hashes spread over the flowlet table, the sweep finds idle
-ports without taking a cycle, so it costs no throughput.
+ports without taking a cycle, so it costs no throughput. Spread means that no
+single regfile (``hash_b[10:9]``) receives the dynamic hits of 64 consecutive
+cycles.
 
 Resolution
 ----------
@@ -582,7 +586,9 @@ AXI4-Lite responses
 
 The slave takes a write when both ``axi_awvalid`` and ``axi_wvalid`` are high,
 raising ``axi_awready`` and ``axi_wready`` together, and has at most one write
-and one read outstanding. The response is OKAY (0) or SLVERR (2).
+and one read outstanding. A new write is taken no earlier than the
+``cfg_clk`` edge that takes the previous write response, and likewise for
+reads. The response is OKAY (0) or SLVERR (2).
 
 .. list-table::
    :header-rows: 1
