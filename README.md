@@ -21,7 +21,7 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 11 bench runs | sign-off `bench`, commit `4b49529` |
+| Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 12 bench runs | sign-off `bench`, commit `4b49529` |
 | Throughput | 1 result per cycle per pipe | 1.0000 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
 | `core_clk` setup, partition | 1.0 GHz at SS | WNS +19.0 ps at placement | runs/p05_carry_chains.rst |
 | `core_clk` setup, top | 1.0 GHz at SS | WNS -91.1 ps at placement | runs/p05_carry_chains.rst |
@@ -33,8 +33,8 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 | Top outline | about 3.5:1, channels at most 12 um | 484.9 x 164.2 um die (2.95:1), 10.5 um channels | runs/t01_top_placement.rst |
 | Static IR drop | 0.5 % partition, 2.5 % top, of 3 % per rail | not run | |
 | Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized) | runs/s01_first_synthesis.rst |
-| Line and branch coverage | 90 % | passed at both levels | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 22 of 30 at both levels, 11 of 20 in the partition's control logic | sign-off `mutants`, listed in `signoff/pending` |
+| Line and branch coverage | 90 % | passed at both levels | sign-off `coverage`, commit `06faf4c` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 at both levels; 18 of 20 (top) and 14 of 20 (partition) in control logic | runs/b02_mutants.rst |
 
 The outlines differ from the plan because the partition synthesized smaller
 than estimated. The partition's height is set by the flowlet regfiles over the
@@ -43,13 +43,12 @@ two member pairs (about 126 um), and its width by the 54 % utilization.
 ## Status
 
 Closed: the specification and interface, the reference model, the full RTL of
-both levels, the self-checking testbench (11 runs, all passing), the
+both levels, the self-checking testbench (12 runs, all passing, 27 of 30 mutants caught at both levels), the
 constraints of both modes at both levels, synthesis, floorplans and placement
 of both levels, the four-state reset simulation and the netlist and Vt checks.
 
 Open, and listed in `signoff/pending` where the sign-off judges them:
 
-- mutant scores below the bars at both levels;
 - the top's placed setup slack (-91.1 ps);
 - scan stitching, clock trees, routing, GDS, hand-off views and the full
   sign-off runs of both levels;
