@@ -48,3 +48,23 @@ this run, so its effect is not in the table.
      - -255.8 / -138,018
      - -91.1 / -11,215
      - +0.7
+
+Drop counter and band compare
+-----------------------------
+
+With the drop registered (commit ``0e29f07``), a placement of the top from a
+clean checkout gave WNS -24.0 ps and TNS -7,217 ps. Every failing path ran
+from a source's ``level`` register through the seven threshold compares, the
+256-way read of the stored band and the band flops' write enables:
+
+.. code-block:: text
+
+   u_quality_engine.u_load.level[14]_reg -> u_quality_engine.u_load.band[256]_reg   slack -24.0 ps
+
+The new band is now registered before it is compared with the stored one.
+Samples on one bus are at least two cycles apart, so a port's band is stored
+before its next sample is compared. A band change reaches the partitions one
+cycle later, well within the 32 cycles that the interface allows. The next
+placement gave WNS -12.3 ps and TNS -24.4 ps, on two paths from the broadcast
+queue's head through the band read into ``quality_band``. The bench, coverage
+and mutant checks pass unchanged on the new RTL.

@@ -33,6 +33,9 @@ module quality_source (
   logic [26:0]        weighted_sum;
   logic [23:0]        average_next;
   logic               checking;
+  logic               deciding;
+  logic [7:0]         decide_port;
+  logic [2:0]         decide_band;
   logic [7:0]         check_port;
   logic [15:0]        level;
   logic [2:0]         band_next;
@@ -47,10 +50,12 @@ module quality_source (
       reading <= 1'b0;
       updating <= 1'b0;
       checking <= 1'b0;
+      deciding <= 1'b0;
     end else begin
       reading <= take;
       updating <= reading;
       checking <= updating;
+      deciding <= checking;
     end
   end
 
@@ -117,17 +122,28 @@ module quality_source (
     end
   end
 
+  // Register the new band before it is compared with the stored one, so that
+  // the threshold compare and the 256-way read of the stored band take a
+  // cycle each. Samples of one bus are two cycles apart, so a band is stored
+  // before the next sample of its port is compared.
+  always_ff @(posedge core_clk) begin
+    if (checking) begin
+      decide_port <= check_port;
+      decide_band <= band_next;
+    end
+  end
+
   // Store the band and flag a change
-  assign change_port = check_port;
-  assign change_valid = checking && band_next != band[check_port];
+  assign change_port = decide_port;
+  assign change_valid = deciding && decide_band != band[decide_port];
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       band <= '0;
     end else begin
       for (int p = 0; p < 256; p++) begin
-        if (change_valid && check_port == 8'(p)) begin
-          band[p] <= band_next;
+        if (change_valid && decide_port == 8'(p)) begin
+          band[p] <= decide_band;
         end
       end
     end
