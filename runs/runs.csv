@@ -14,4 +14,4 @@ rebuild_top,2026-12-20,uncommitted,ecmp_top,3_place,-255.8,-138018.3,1.1,0.10,,5
 p05_kogge_stone,2026-12-20,0e29f07,ecmp_partition,3_place,19.0,0.0,-4.9,,,7356.5,14793
 t02_kogge_stone,2026-12-20,0e29f07,ecmp_top,3_place,-91.1,-11214.9,0.7,,,,16036
 t03_drop_register,2026-12-20,0e29f07,ecmp_top,3_place,-24.0,-7217.3,0.0,,,,
-t04_band_register,2026-12-20,uncommitted,ecmp_top,3_place,-12.3,-24.4,0.5,,,,
+t04_band_register,2026-12-20,b1d43e4,ecmp_top,3_place,-12.3,-24.4,0.5,,,,
