@@ -24,7 +24,7 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 | Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 12 bench runs | sign-off `bench`, commit `4b49529` |
 | Throughput | 1 result per cycle per pipe | 1.0000 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
 | `core_clk` setup, partition | 1.0 GHz at SS | WNS +19.0 ps at placement | runs/p05_carry_chains.rst |
-| `core_clk` setup, top | 1.0 GHz at SS | WNS -91.1 ps at placement | runs/p05_carry_chains.rst |
+| `core_clk` setup, top | 1.0 GHz at SS | WNS -12.3 ps at placement | runs/p05_carry_chains.rst, commit `b1d43e4` |
 | Hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
 | Macros per partition | 10 after the rebank | 6 `fakeram_256x64`, 4 `fakeregfile_128x64` | `make check-netlist` |
@@ -49,11 +49,14 @@ of both levels, the four-state reset simulation and the netlist and Vt checks.
 
 Open, and listed in `signoff/pending` where the sign-off judges them:
 
-- the top's placed setup slack (-91.1 ps);
+- the top's placed setup slack (-12.3 ps, before timing repair);
 - scan stitching, clock trees, routing, GDS, hand-off views and the full
   sign-off runs of both levels;
 - flat timing, the scan shift simulation, IR drop and the final layout checks;
-- the RTL is not frozen yet.
+
+The RTL is frozen at commit `b1d43e4`. A later RTL change needs a reason from
+a report, a review or a failing test, and is recorded in `runs/`. The rebank of
+the member table is summarized in `doc/rebank_note.rst`.
 
 The bench cannot test `CANDIDATES` values other than 4, because it may not
 override the design's parameters. Values 2 and 3 were only exercised by unit
