@@ -268,6 +268,15 @@ Partition
      - 7,837 / 14,490
      - 54.1%
 
+The outline is set from the first synthesis. It gave 1,646 um2 of standard
+cells, well below the 2,500 um2 estimated above, so 54% gives
+(1,646 + 5,337) / 0.54 = 12,931 um2. At 1:1.1 that would be about 108 x 119 um,
+which is lower than the north regfile row over the two member pairs needs
+(2 x 42.0 + 33.6 + the pair gap, halos and snapping, about 126 um). The flow
+therefore takes the height from that macro stack and the width from the area:
+the core is 102.6 x 127.4 um (1:1.24) at 53.9% starting utilization. The
+aspect returns towards 1:1.1 if the cell area grows.
+
 Note that the macro area is the same before and after the rebank
 (2 x 1,404.5 um2 for the two 256x128), so the rebank changes the macro count
 and the pin arrangement, not the outline.
