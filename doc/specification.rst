@@ -366,6 +366,12 @@ partitions' north edges.
        M6 pitch of 0.064
      - 13.2 of the 20
 
+With the partition at 105.3 x 129.6 um (its die, from the outline above),
+the flow places the partitions at a pitch of 115.8 um (10.5 um channels, on
+the top's track and row grid), and the die comes out at 484.9 x 164.2 um, an
+aspect of 2.95:1 rather than 3.5:1. The narrower partition is the whole
+difference.
+
 The top has 201 north pins (AXI4-Lite 106, samples 50, scan 40, clocks,
 resets, ``cfg_phase`` and ``scan_en`` 5) and 564 south pins (4 x 141). Signals
 route on M1 to M7, and M8 and M9 carry power. The top grid lands on each
