@@ -15,11 +15,12 @@ SHELL := /bin/bash
 
 STAMP = $(PYTHON) flow/stamp.py
 FLOW_LIBRARY := flow/lib/common.tcl flow/lib/scan.tcl
+BACKEND_LIBRARY := $(FLOW_LIBRARY) flow/lib/backend.tcl
 RTL_ecmp_partition = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 RTL_ecmp_top = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 ABSTRACT := build/ecmp_partition/abstract
 
-.PHONY: all kit synth floorplan place abstract images check-floorplan ci-flow FORCE
+.PHONY: all kit synth floorplan place abstract views images routed-images check-floorplan ci-flow check-scan check-flat-timing check-clocks check-layout signoff FORCE
 .DELETE_ON_ERROR:
 
 all: place-ecmp_partition place-ecmp_top images
@@ -68,13 +69,67 @@ build/$(1)/3_place.odb: build/$(1)/3_place.stamp
 	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/detail_place.tcl 2>&1 | tee build/$(1)/logs/3_place.log
 	@test -f $$@
 
+build/$(1)/4_cts.stamp: build/$(1)/3_place.odb FORCE
+	@$$(STAMP) $$@ $$< flow/clock_tree.tcl flow/$(1)/setup.tcl flow/$(1)/clock.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY)
+
+build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/clock_tree.tcl 2>&1 | tee build/$(1)/logs/4_cts.log
+	@test -f $$@
+
+build/$(1)/5_1_grt.stamp: build/$(1)/4_cts.odb FORCE
+	@$$(STAMP) $$@ $$< flow/global_route.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY)
+
+build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/global_route.tcl 2>&1 | tee build/$(1)/logs/5_1_grt.log
+	@test -f $$@
+
+build/$(1)/5_2_route.stamp: build/$(1)/5_1_grt.odb FORCE
+	@$$(STAMP) $$@ $$< flow/detail_route.tcl flow/$(1)/setup.tcl $(BACKEND_LIBRARY)
+
+build/$(1)/5_2_route.odb: build/$(1)/5_2_route.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/detail_route.tcl 2>&1 | tee build/$(1)/logs/5_2_route.log
+	@test -f $$@
+
+build/$(1)/5_3_eco.stamp: build/$(1)/5_2_route.odb FORCE
+	@$$(STAMP) $$@ $$< flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY) flow/lib/eco.tcl flow/lib/extract.tcl
+
+build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.stamp
+	@rm -f $$@
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
+	@test -f $$@
+
+build/$(1)/6_final.stamp: build/$(1)/5_3_eco.odb FORCE
+	@$$(STAMP) $$@ $$< flow/final.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY)
+
+build/$(1)/6_final.odb build/$(1)/6_final.def build/$(1)/6_final.v build/$(1)/6_final.spef &: build/$(1)/6_final.stamp
+	@rm -f build/$(1)/6_final.odb build/$(1)/6_final.spef
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/final.tcl 2>&1 | tee build/$(1)/logs/6_final.log
+	@test -f build/$(1)/6_final.spef
+
+build/$(1)/6_final.gds: build/$(1)/6_final.def flow/stream_gds.py $(BLOCK_GDS_$(1))
+	@rm -f $$@
+	$(KLAYOUT_PYTHON) flow/stream_gds.py --def $$< --top $(1) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef @$(KIT)/lef.list $(addprefix --lef ,$(BLOCK_LEF_$(1))) --gds @$(KIT)/gds.list $(addprefix --gds ,$(BLOCK_GDS_$(1))) \
+	    --allow-empty 'fake(ram|regfile)_.*' --output $$@ 2>&1 | tee build/$(1)/logs/6_final_gds.log
+
 synth-$(1): build/$(1)/1_synth.v
 floorplan-$(1): build/$(1)/2_floorplan.odb
 global-place-$(1): build/$(1)/3_1_global_place.odb
 place-$(1): build/$(1)/3_place.odb
+cts-$(1): build/$(1)/4_cts.odb
+grt-$(1): build/$(1)/5_1_grt.odb
+route-$(1): build/$(1)/5_2_route.odb
+final-$(1): build/$(1)/6_final.odb
+gds-$(1): build/$(1)/6_final.gds
 endef
 
-BLOCK_VIEWS_ecmp_top := $(ABSTRACT)/ecmp_partition.lef $(ABSTRACT)/ecmp_partition_ss.lib $(ABSTRACT)/ecmp_partition_ff.lib
+VIEWS := build/ecmp_partition/views
+BLOCK_VIEWS_ecmp_top := $(VIEWS)/ecmp_partition.lef $(VIEWS)/ecmp_partition_ss.lib $(VIEWS)/ecmp_partition_ff.lib
+BLOCK_LEF_ecmp_top := $(VIEWS)/ecmp_partition.lef
+BLOCK_GDS_ecmp_top := build/ecmp_partition/6_final.gds
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 
 synth: synth-$(LEVEL)
@@ -95,12 +150,30 @@ $(ABSTRACT)/ecmp_partition.lef $(ABSTRACT)/ecmp_partition_ss.lib $(ABSTRACT)/ecm
 
 abstract: $(ABSTRACT)/ecmp_partition_ff.lib
 
+# Views of the routed partition for the top, each corner in a session of its own
+$(VIEWS)/stamp: build/ecmp_partition/6_final.odb build/ecmp_partition/6_final.spef FORCE
+	@$(STAMP) $@ build/ecmp_partition/6_final.odb build/ecmp_partition/6_final.spef flow/views.tcl constraints/ecmp_partition/func.sdc $(BACKEND_LIBRARY)
+
+$(VIEWS)/ecmp_partition.lef $(VIEWS)/ecmp_partition_ss.lib $(VIEWS)/ecmp_partition_ff.lib $(VIEWS)/ecmp_partition_tt.lib &: $(VIEWS)/stamp
+	@rm -f $(VIEWS)/*.lib $(VIEWS)/*.lef
+	for corner in ss ff tt; do \
+	    CORNER=$$corner LEVEL=ecmp_partition BUILD=build/ecmp_partition $(OPENROAD) -no_init -exit flow/views.tcl \
+	        2>&1 | tee build/ecmp_partition/logs/views_$$corner.log || exit 1; \
+	done
+	@test -f $(VIEWS)/ecmp_partition_tt.lib
+
+views: $(VIEWS)/ecmp_partition_tt.lib
+
 # Floorplan and scan targets of a placed level
 check-floorplan: build/$(LEVEL)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --level $(LEVEL) --database $< --floorplan build/$(LEVEL)/2_floorplan.odb
 
 # Layout pictures
 images: doc/images/ecmp_partition_placed.png doc/images/ecmp_top_placed.png
+routed-images: doc/images/ecmp_partition_routed.png doc/images/ecmp_top_routed.png
+
+doc/images/%_routed.png: build/%/6_final.def flow/image.py
+	$(KLAYOUT_PYTHON) flow/image.py $< $(KIT)/lef.list $@ $(if $(filter ecmp_top,$*),$(VIEWS)/ecmp_partition.lef)
 
 doc/images/%_placed.png: build/%/3_place.odb flow/image.py
 	BUILD=build/$* $(OPENROAD) -no_init -exit flow/export_def.tcl
@@ -112,6 +185,7 @@ ci-flow: build/ecmp_partition/3_1_global_place.odb
 	    2>&1 | tee build/ecmp_partition/logs/ci_checks.log
 	$(PYTHON) scripts/check_floorplan.py --level ecmp_partition --database build/ecmp_partition/3_1_global_place.odb \
 	    --floorplan build/ecmp_partition/2_floorplan.odb
+
 # Project checks
 SIGNOFF ?= signoff
 PYTEST ?= $(PYTHON) -m pytest
@@ -148,3 +222,38 @@ test:
 	$(MAKE) check-reset
 
 .PHONY: check-reset check-reset-fault check-netlist check-vt ci-early test
+
+# Project checks on the final layouts
+FINAL_NETLISTS := build/ecmp_partition/6_final.v build/ecmp_top/6_final.v
+FINAL_PARASITICS := build/ecmp_partition/6_final.spef build/ecmp_top/6_final.spef
+
+check-scan: $(FINAL_NETLISTS)
+	$(PYTHON) scripts/scan_shift.py --level ecmp_partition --netlist build/ecmp_partition/6_final.v
+	$(PYTHON) scripts/scan_shift.py --level ecmp_top --netlist build/ecmp_top/6_final.v \
+	    --partition-netlist build/ecmp_partition/6_final.v
+
+check-flat-timing: $(FINAL_NETLISTS) $(FINAL_PARASITICS)
+	status=0; for mode in func shift; do for corner in ss ff; do \
+	    MODE=$$mode CORNER=$$corner OUTPUT=build/flat_timing sta -no_init -no_splash -exit scripts/flat_timing.tcl \
+	        2>&1 | tee build/flat_timing_$${mode}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+check-clocks: $(FINAL_NETLISTS) $(FINAL_PARASITICS)
+	status=0; for level in $(LEVELS); do for corner in ss ff; do \
+	    LEVEL=$$level CORNER=$$corner OUTPUT=build/clock_report sta -no_init -no_splash -exit scripts/clock_report.tcl \
+	        2>&1 | tee build/clock_report_$${level}_$$corner.log || status=1; \
+	done; done; exit $$status
+
+check-layout: build/ecmp_partition/6_final.odb build/ecmp_top/6_final.odb
+	status=0; for level in $(LEVELS); do \
+	    $(PYTHON) scripts/check_floorplan.py --level $$level --database build/$$level/6_final.odb \
+	        --floorplan build/$$level/2_floorplan.odb || status=1; \
+	done; exit $$status
+
+# Every level to GDS, the sign-off runs and the project checks; outside CI
+signoff: build/ecmp_partition/6_final.gds views build/ecmp_top/6_final.gds
+	status=0; \
+	$(SIGNOFF) run signoff/ecmp_partition.toml --out build/signoff/ecmp_partition || status=1; \
+	$(SIGNOFF) run signoff/ecmp_top.toml --out build/signoff/ecmp_top || status=1; \
+	$(MAKE) -k check-scan check-flat-timing check-clocks check-layout || status=1; \
+	exit $$status

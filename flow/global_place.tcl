@@ -17,6 +17,9 @@ global_connect
 # Place against both corners
 global_placement -timing_driven -density $place_density \
     -pad_left $place_padding -pad_right $place_padding
+
+# Stitch the chains by location
+stitch_scan_chains $scan_inputs $scan_outputs $scan_lockup_cell $scan_clock_roots $scan_column_width
 global_connect
 
 estimate_parasitics -placement

@@ -15,3 +15,13 @@ p05_kogge_stone,2026-12-20,0e29f07,ecmp_partition,3_place,19.0,0.0,-4.9,,,7356.5
 t02_kogge_stone,2026-12-20,0e29f07,ecmp_top,3_place,-91.1,-11214.9,0.7,,,,16036
 t03_drop_register,2026-12-20,0e29f07,ecmp_top,3_place,-24.0,-7217.3,0.0,,,,
 t04_band_register,2026-12-20,b1d43e4,ecmp_top,3_place,-12.3,-24.4,0.5,,,,
+p05_member_pins_at_boundary,2026-12-20,uncommitted,ecmp_partition,5_2_route,,,,0,DRT-0255,,
+p06_macro_tree,2026-12-20,uncommitted,ecmp_partition,5_1_grt,-37.8,-76.1,-23.4,0,,7599,17030
+p06_gates_on_register_tree,2026-12-20,uncommitted,ecmp_partition,5_1_grt,-35.4,-35.4,0.4,0,,7594,17030
+p07_scan_stitched,2026-12-20,uncommitted,ecmp_partition,3_place,12.6,0.0,-4.7,,,7357,14793
+p08_srams_at_core_edge,2026-12-20,uncommitted,ecmp_partition,5_2_route,,,,0,55,,
+p08_srams_on_pitch,2026-12-20,uncommitted,ecmp_partition,5_2_route,4.1,0.0,2.8,0,0,7611,17196
+s01_partition_signoff,2026-12-20,uncommitted,ecmp_partition,signoff,5.0,0.0,3.2,0,0,7603,17181
+t02_top_tree_builder_balance,2026-12-20,uncommitted,ecmp_top,4_1_cts,-386.6,-106576.4,-775.9,,,,
+t02_top_chains_cut,2026-12-20,uncommitted,ecmp_top,4_1_cts,-261.5,-928.7,-405.3,,,,
+s02_partition_signoff,2026-12-20,uncommitted,ecmp_partition,6_final,19.0,0.0,2.9,0,0,7611.1,17201

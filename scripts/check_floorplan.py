@@ -16,6 +16,8 @@ CHAINS = {"ecmp_partition": 4, "ecmp_top": 20}
 TOP_LAYER = {"ecmp_partition": "M6", "ecmp_top": "M7"}
 TOP_SUPPLY_LAYER = {"ecmp_partition": "M6", "ecmp_top": "M9"}
 SOUTH_PREFIXES = ("hit_", "result_")
+MAX_CHANNEL_UM = 12.0
+UPRIGHT = ("R0", "MY", "MX", "R180")
 MIN_HALO_UM = 1.0
 LOGIC_PROBE_UM = 3.0
 
@@ -39,7 +41,7 @@ def dump_facts(database=None, def_file=None, lef_list=None):
 
 
 def parse(text):
-    facts = {"macros": [], "ports": [], "scan_flops": [], "repeaters": {}, "counts": {}}
+    facts = {"macros": [], "ports": [], "scan_flops": [], "repeaters": {}, "blocks": {}, "counts": {}}
     for line in text.splitlines():
         fields = line.split()
         kind = fields[0]
@@ -62,7 +64,9 @@ def parse(text):
         elif kind == "scan_flop":
             facts["scan_flops"].append(dict(zip(("name", "scan", "data", "out"), fields[1:5])))
         elif kind == "repeater":
-            facts["repeaters"][fields[2]] = fields[3]
+            facts["repeaters"].setdefault(fields[2], []).append(fields[3])
+        elif kind == "block_scan":
+            facts["blocks"][fields[3]] = fields[4]
         elif kind == "count":
             facts["counts"][fields[1]] = int(fields[2])
         elif kind == "cell_area":
@@ -122,6 +126,33 @@ def check_utilization(floorplan, failures):
         failures.append(f"utilization {utilization:.3f} is not within {UTILIZATION_TOLERANCE} of {UTILIZATION_TARGET}")
 
 
+def report_utilization(facts):
+    macro_area = sum(area(macro["box"]) for macro in facts["macros"])
+    utilization = (facts["cell_area"] + macro_area) / area(facts["core"])
+    print(f"check_floorplan: utilization of this layout {utilization:.3f}, without fill and taps")
+
+
+def check_channels(facts, failures):
+    """Gaps between neighbouring hardened blocks in a row"""
+    blocks = sorted((macro for macro in facts["macros"] if not macro["master"].startswith("fake")),
+                    key=lambda macro: macro["box"][0])
+    for left, right in zip(blocks, blocks[1:]):
+        gap = right["box"][0] - left["box"][2]
+        print(f"check_floorplan: channel {gap:.2f} um between {left['name']} and {right['name']}")
+        if gap > MAX_CHANNEL_UM or gap < 0:
+            failures.append(f"channel of {gap:.2f} um between {left['name']} and {right['name']}, "
+                            f"at most {MAX_CHANNEL_UM} um")
+
+
+def check_orientation(facts, failures):
+    """Macros may be mirrored, never turned, so that their pin edge stays on the vertical tracks"""
+    for macro in facts["macros"]:
+        if macro["orient"] not in UPRIGHT:
+            failures.append(f"{macro['name']} is turned to {macro['orient']}")
+    orientations = sorted({macro["orient"] for macro in facts["macros"]})
+    print(f"check_floorplan: macro orientations {', '.join(orientations)}")
+
+
 def check_macros(facts, failures):
     core = facts["core"]
     for macro in facts["macros"]:
@@ -173,6 +204,20 @@ def check_layers(facts, level, failures):
     print(f"check_floorplan: routing layers held to M1..{TOP_LAYER[level]}")
 
 
+def next_scan_net(net, repeaters, by_scan_net, outputs, blocks):
+    """The net behind a repeater or lockup latch that leads on to a scan input, a block or a scan output"""
+    frontier = [net]
+    for _ in range(8):
+        following = []
+        for current in frontier:
+            for target in repeaters.get(current, []):
+                if target in by_scan_net or target in outputs or target in blocks:
+                    return target
+                following.append(target)
+        frontier = following
+    return None
+
+
 def check_scan(facts, level, failures):
     counts = facts["counts"]
     plain = counts.get("flops", 0) - counts.get("scan_flops", 0)
@@ -187,24 +232,39 @@ def check_scan(facts, level, failures):
     inputs = [port for port in facts["ports"] if port["name"].startswith("scan_in")]
     chains = 0
     stitched = False
+    limit = len(facts["scan_flops"]) + sum(len(targets) for targets in facts["repeaters"].values()) + 1
     for port in inputs:
         net = port["net"]
         length = 0
-        for _ in range(len(facts["scan_flops"]) + len(facts["repeaters"]) + 1):
-            while net in facts["repeaters"]:
-                net = facts["repeaters"][net]
-            flops = by_scan_net.get(net, [])
-            if net in outputs or len(flops) != 1:
+        through = None
+        for _ in range(limit):
+            if net in outputs:
                 break
-            length += 1
-            net = flops[0]["out"]
+            if net in facts["blocks"]:
+                through = net
+                net = facts["blocks"][net]
+                continue
+            flops = by_scan_net.get(net, [])
+            if len(flops) == 1:
+                length += 1
+                net = flops[0]["out"]
+                continue
+            if flops:
+                break
+            net = next_scan_net(net, facts["repeaters"], by_scan_net, outputs, facts["blocks"])
+            if net is None:
+                break
         stitched = stitched or length > 0
         if net in outputs and length:
             chains += 1
             print(f"check_floorplan: chain {port['name']} to {outputs[net]}, {length} flops")
+        elif net in outputs and through:
+            chains += 1
     if not stitched:
         print(f"check_floorplan: scan not stitched yet, {counts.get('scan_flops', 0)} scan flops and {plain} others")
         return
+    if facts["blocks"]:
+        print(f"check_floorplan: {len(facts['blocks'])} block chains joined to the ports")
     if chains != CHAINS[level]:
         failures.append(f"{chains} scan chains traced, {CHAINS[level]} expected")
 
@@ -235,6 +295,10 @@ def main():
     failures = []
     if args.level == "ecmp_partition":
         check_utilization(floorplan, failures)
+    report_utilization(facts)
+    if args.level == "ecmp_top":
+        check_channels(facts, failures)
+    check_orientation(facts, failures)
     check_macros(facts, failures)
     check_ports(facts, failures)
     check_layers(facts, args.level, failures)

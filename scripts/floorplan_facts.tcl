@@ -66,9 +66,19 @@ foreach inst [$block getInsts] {
             }
         }
         puts $handle "macro [$inst getName] $name [box $bbox] [$inst getOrient] [$inst getPlacementStatus] $pin_x $pin_y $rows_inside halo $halo_text"
+
+        # Scan pins of a hardened block, which carry its own chains
+        foreach term [$inst getITerms] {
+            set pin_name [[$term getMTerm] getName]
+            if {![regexp {^scan_in\[(\d+)\]$} $pin_name -> index]} continue
+            set in_net [$term getNet]
+            set out_term [$inst findITerm "scan_out\[$index\]"]
+            if {$in_net eq "NULL" || $out_term eq "NULL" || [$out_term getNet] eq "NULL"} continue
+            puts $handle [join [list block_scan [$inst getName] $index [$in_net getName] [[$out_term getNet] getName]]]
+        }
         continue
     }
-    if {[string match TAPCELL* $name]} continue
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $name]} continue
     dict incr counts cells
     set cell_area [expr {$cell_area + $area}]
     if {[regexp {_ASAP7_75t_(L|R|SL)$} $name -> vt]} {
@@ -82,11 +92,18 @@ foreach inst [$block getInsts] {
             set data_net [[$inst findITerm D] getNet]
             set out_net [[$inst findITerm QN] getNet]
             set names [lmap net [list $scan_net $data_net $out_net] {expr {$net eq "NULL" ? "-" : [$net getName]}}]
-            puts $handle "scan_flop [$inst getName] {*}$names"
+            puts $handle [join [list scan_flop [$inst getName] {*}$names]]
         }
-    } elseif {[regexp {^(BUF|INV|HB)} $name]} {
+    } elseif {[regexp {^(BUF|HB)} $name]} {
         set in_net [[$inst findITerm A] getNet]
         set out_net [[$inst findITerm Y] getNet]
+        if {$in_net ne "NULL" && $out_net ne "NULL"} {
+            puts $handle "repeater [$inst getName] [$in_net getName] [$out_net getName]"
+        }
+    } elseif {[string match DLL* $name]} {
+        dict incr counts lockup_latches
+        set in_net [[$inst findITerm D] getNet]
+        set out_net [[$inst findITerm Q] getNet]
         if {$in_net ne "NULL" && $out_net ne "NULL"} {
             puts $handle "repeater [$inst getName] [$in_net getName] [$out_net getName]"
         }
@@ -108,17 +125,22 @@ foreach term [$block getBTerms] {
     }
 }
 
-# Highest layer of any signal wire
+# Highest layer of any signal wire, from the router's length on each layer
+set layers [$tech getLayers]
 set top_layer 0
 foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        set layer [$shape getTechLayer]
-        if {$layer ne "NULL" && [$layer getRoutingLevel] > $top_layer} {
-            set top_layer [$layer getRoutingLevel]
+    set index 0
+    foreach length [drt::route_layer_lengths $wire] {
+        if {$length > 0} {
+            set level [[lindex $layers $index] getRoutingLevel]
+            if {$level > $top_layer} {
+                set top_layer $level
+            }
         }
+        incr index
     }
 }
 puts $handle "signal_top_level $top_layer"

@@ -59,6 +59,12 @@ output_ns = [0.0, 2.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 10.0
 
+# the hashes are wider than the partition needs
+[[allow]]
+what = "unread_input"
+names = ["hit_hash_a[16]", "hit_hash_a[17]", "hit_hash_a[18]", "hit_hash_a[19]", "hit_hash_a[20]", "hit_hash_a[21]", "hit_hash_a[22]", "hit_hash_a[23]", "hit_hash_a[24]", "hit_hash_a[25]", "hit_hash_a[26]", "hit_hash_a[27]", "hit_hash_a[28]", "hit_hash_a[29]", "hit_hash_a[30]", "hit_hash_a[31]", "hit_hash_b[13]", "hit_hash_b[14]", "hit_hash_b[15]", "hit_hash_b[16]", "hit_hash_b[17]", "hit_hash_b[18]", "hit_hash_b[19]", "hit_hash_b[20]", "hit_hash_b[21]", "hit_hash_b[22]", "hit_hash_b[23]", "hit_hash_b[24]", "hit_hash_b[25]", "hit_hash_b[26]", "hit_hash_b[27]", "hit_hash_b[28]", "hit_hash_b[29]", "hit_hash_b[30]", "hit_hash_b[31]"]
+reason = "the member select multiplies hit_hash_a[15:0]; the flowlet index and candidate rotation take hit_hash_b[12:0]"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

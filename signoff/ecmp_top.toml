@@ -25,6 +25,13 @@ lef = "$partition_views/ecmp_partition.lef"
 gds = "build/ecmp_partition/6_final.gds"
 lib = { slow = "$partition_views/ecmp_partition_ss.lib", typical = "$partition_views/ecmp_partition_tt.lib", fast = "$partition_views/ecmp_partition_ff.lib" }
 
+# Each rail is fed on M9 from its own 40 um array of bump points, one point on the nearest strap of
+# the rail at each node. The lists are generated from the top's floorplan database by
+# "python3 scripts/power_sources.py build/ecmp_top/2_floorplan.odb".
+[power]
+sources.VDD = [["M9", 48.28, 22.08], ["M9", 48.28, 62.08], ["M9", 48.28, 102.08], ["M9", 48.28, 142.08], ["M9", 88.28, 22.08], ["M9", 88.28, 62.08], ["M9", 88.28, 102.08], ["M9", 88.28, 142.08], ["M9", 128.28, 22.08], ["M9", 128.28, 62.08], ["M9", 128.28, 102.08], ["M9", 128.28, 142.08], ["M9", 168.28, 22.08], ["M9", 168.28, 62.08], ["M9", 168.28, 102.08], ["M9", 168.28, 142.08], ["M9", 208.28, 22.08], ["M9", 208.28, 62.08], ["M9", 208.28, 102.08], ["M9", 208.28, 142.08], ["M9", 248.28, 22.08], ["M9", 248.28, 62.08], ["M9", 248.28, 102.08], ["M9", 248.28, 142.08], ["M9", 288.28, 22.08], ["M9", 288.28, 62.08], ["M9", 288.28, 102.08], ["M9", 288.28, 142.08], ["M9", 328.28, 22.08], ["M9", 328.28, 62.08], ["M9", 328.28, 102.08], ["M9", 328.28, 142.08], ["M9", 368.28, 22.08], ["M9", 368.28, 62.08], ["M9", 368.28, 102.08], ["M9", 368.28, 142.08], ["M9", 408.28, 22.08], ["M9", 408.28, 62.08], ["M9", 408.28, 102.08], ["M9", 408.28, 142.08], ["M9", 448.28, 22.08], ["M9", 448.28, 62.08], ["M9", 448.28, 102.08], ["M9", 448.28, 142.08]]
+sources.VSS = [["M9", 45.08, 22.08], ["M9", 45.08, 62.08], ["M9", 45.08, 102.08], ["M9", 45.08, 142.08], ["M9", 85.08, 22.08], ["M9", 85.08, 62.08], ["M9", 85.08, 102.08], ["M9", 85.08, 142.08], ["M9", 125.08, 22.08], ["M9", 125.08, 62.08], ["M9", 125.08, 102.08], ["M9", 125.08, 142.08], ["M9", 165.08, 22.08], ["M9", 165.08, 62.08], ["M9", 165.08, 102.08], ["M9", 165.08, 142.08], ["M9", 205.08, 22.08], ["M9", 205.08, 62.08], ["M9", 205.08, 102.08], ["M9", 205.08, 142.08], ["M9", 245.08, 22.08], ["M9", 245.08, 62.08], ["M9", 245.08, 102.08], ["M9", 245.08, 142.08], ["M9", 285.08, 22.08], ["M9", 285.08, 62.08], ["M9", 285.08, 102.08], ["M9", 285.08, 142.08], ["M9", 325.08, 22.08], ["M9", 325.08, 62.08], ["M9", 325.08, 102.08], ["M9", 325.08, 142.08], ["M9", 365.08, 22.08], ["M9", 365.08, 62.08], ["M9", 365.08, 102.08], ["M9", 365.08, 142.08], ["M9", 405.08, 22.08], ["M9", 405.08, 62.08], ["M9", 405.08, 102.08], ["M9", 405.08, 142.08], ["M9", 445.08, 22.08], ["M9", 445.08, 62.08], ["M9", 445.08, 102.08], ["M9", 445.08, 142.08]]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/ecmp_top/func.sdc"]
@@ -32,6 +39,12 @@ sdc = ["constraints/ecmp_top/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/ecmp_top/shift.sdc"]
+
+# the top's own chains run through both clock domains
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latch where a scan chain passes from core_clk to cfg_clk flops, clocked by the launching side"
 
 [[inserted]]
 hold = { scan_en = 0 }

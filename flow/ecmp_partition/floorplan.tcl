@@ -45,7 +45,8 @@ set members [macros_of fakeram_256x64 $floorplan_member_pattern]
 set regfiles [macros_of fakeregfile_128x64 $floorplan_regfile_pattern]
 lassign [macro_size [lindex $members 0]] ram_width ram_height
 lassign [macro_size [lindex $regfiles 0]] regfile_width regfile_height
-set stack_height [expr {2 * $ram_height + $floorplan_pair_gap + $floorplan_halo + $regfile_height + 2 * $macro_pitch_y}]
+# The stack starts one macro pitch up, so that the lowest SRAMs sit on the pitch too
+set stack_height [expr {2 * $ram_height + $floorplan_pair_gap + $floorplan_halo + $regfile_height + 3 * $macro_pitch_y}]
 set core_area [expr {$synthesized_area / $floorplan_utilization}]
 set core_height [snap [expr {sqrt($core_area * $floorplan_aspect)}] $macro_pitch_y]
 if {$core_height < $stack_height} {
@@ -65,8 +66,11 @@ source $::platform/openRoad/make_tracks.tcl
 set core_top [expr {$core_y + $core_height}]
 set core_right [expr {$core_x + $core_width}]
 
-# Descriptor SRAMs, west column, mirrored so that their pins face east
-set y $core_y
+# Descriptor SRAMs, west column, mirrored so that their pins face east. The column starts on the
+# macro pitch above the core edge, because SRAM pins off the M4 tracks break spacing to the
+# SRAM's own supply pins once routed.
+set macro_bottom [expr {ceil($core_y / $macro_pitch_y - 1e-6) * $macro_pitch_y}]
+set y $macro_bottom
 foreach name $descriptors {
     place_at $name $core_x $y MY
     set y [expr {ceil(($y + $ram_height - 1e-6) / $macro_pitch_y) * $macro_pitch_y}]
@@ -75,8 +79,15 @@ set west_column_right [expr {$core_x + $ram_width}]
 
 # Member pairs, stacked in the east, each pair facing its own channel
 set pair_west_x [snap [expr {$core_right - 2 * $ram_width - $floorplan_member_channel}] $site_width]
+
+# Narrow the channel by whole sites while the west pins end within 0.4 um of a detailed-routing worker
+# boundary (every 3.99 um). Just short of one, the router finds no path from those pins (DRT-0255).
+set worker_box 3.99
+while {fmod($pair_west_x + $ram_width + 0.4, $worker_box) < 0.8} {
+    set pair_west_x [expr {$pair_west_x + $site_width}]
+}
 set pair_east_x [snap [expr {$core_right - $ram_width}] $site_width]
-set y $core_y
+set y $macro_bottom
 foreach {west east} $members {
     place_at $west $pair_west_x $y MY
     place_at $east $pair_east_x $y R0

@@ -28,5 +28,29 @@ set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* I
 set place_padding 1
 set place_port_buffer BUFx2_ASAP7_75t_L
 
+# Scan chains
+set scan_inputs {scan_in[0] scan_in[1] scan_in[2] scan_in[3]}
+set scan_outputs {scan_out[0] scan_out[1] scan_out[2] scan_out[3]}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_clock_roots {}
+set scan_column_width 10.0
+
+# Clock tree
+set cts_root_buffer BUFx12f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set cts_cluster_size 12
+set cts_cluster_diameter 25
+set cts_setup_margin 5
+set cts_hold_margin 10
+
 # Routing
 set route_max_layer M6
+set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25}
+set route_setup_margin 5
+set route_hold_margin 8
+set route_threads 8
+
+# ECO and fill
+set eco_setup_margin 0
+set eco_hold_margin 6
+set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

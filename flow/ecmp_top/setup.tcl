@@ -9,11 +9,11 @@ set synth_abc_delay_ps 800
 set synth_clockgate_min_flops 16
 set synth_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASR* DHL* DLL*}
 
-# Placed partition views
-set ::block_lefs {build/ecmp_partition/abstract/ecmp_partition.lef}
+# Routed partition views
+set ::block_lefs {build/ecmp_partition/views/ecmp_partition.lef}
 set ::block_libs {
-    ss build/ecmp_partition/abstract/ecmp_partition_ss.lib
-    ff build/ecmp_partition/abstract/ecmp_partition_ff.lib
+    ss build/ecmp_partition/views/ecmp_partition_ss.lib
+    ff build/ecmp_partition/views/ecmp_partition_ff.lib
 }
 
 # Floorplan
@@ -34,5 +34,30 @@ set place_padding 1
 set place_port_buffer BUFx2_ASAP7_75t_L
 set place_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASR* DHL* DLL* ICG* SDFL*}
 
+# Scan chains, the top's own, with cfg_clk taken from its clock gate
+set scan_inputs {scan_in[16] scan_in[17] scan_in[18] scan_in[19]}
+set scan_outputs {scan_out[16] scan_out[17] scan_out[18] scan_out[19]}
+set scan_lockup_cell DLLx1_ASAP7_75t_L
+set scan_clock_roots {u_clock_divider.u_clock_gate.u_icg}
+set scan_column_width 20.0
+
+# Clock tree
+set cts_root_buffer BUFx16f_ASAP7_75t_L
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set cts_cluster_size 20
+set cts_cluster_diameter 40
+set cts_setup_margin 5
+set cts_hold_margin 10
+set partition_clock_report build/ecmp_partition/reports/views_ss_clock.txt
+
 # Routing
 set route_max_layer M7
+set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+set route_setup_margin 5
+set route_hold_margin 8
+set route_threads 8
+
+# ECO and fill
+set eco_setup_margin 0
+set eco_hold_margin 6
+set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -1,0 +1,118 @@
+# ecmp_top clock tree
+
+# Hang a gate that stays late, with its chain cut, on the net of its own clock nearby whose
+# arrival suits both corners best, because the tree's chains scale unlike the gate's own tree
+proc hang_gate_earlier {gate lates reach} {
+    lassign [$gate getLocation] gate_x gate_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set term [$gate findITerm CLK]
+    set domain [clock_gate_above [$term getNet]]
+    set now [clock_pin_arrival [get_pins [$gate getName]/CLK]]
+    set best ""
+    set best_error [tcl::mathfunc::max {*}[lmap late [dict values $lates] {expr {abs($late)}}]]
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "CLOCK" || [clock_gate_above $net] ne $domain} continue
+        foreach driver [$net getITerms] {
+            if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
+            lassign [[$driver getInst] getLocation] x y
+            if {(abs($x - $gate_x) + abs($y - $gate_y)) > $reach * $dbu} continue
+            set arrival [clock_pin_arrival [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]]
+            set error 0.0
+            dict for {corner late} $lates {
+                if {![dict exists $arrival $corner]} {
+                    set error 1e9
+                    continue
+                }
+                set wanted [expr {[lindex [dict get $now $corner] 1] - $late}]
+                set error [expr {max($error, abs($wanted - [lindex [dict get $arrival $corner] 1]))}]
+            }
+            if {$error < $best_error} {
+                set best $net
+                set best_error $error
+            }
+        }
+    }
+    if {$best ne ""} {
+        $term disconnect
+        $term connect $best
+        puts [format "clock: gate %s hung on %s, %.1f ps from the wanted arrival" [$gate getName] [$best getName] $best_error]
+    }
+}
+
+# Take the partition insertion at SS from the routed partition's own clock report
+set handle [open $partition_clock_report]
+regexp {registers: \d+ pins, insertion \S+ to \S+ ps, mean (\S+) ps} [read $handle] -> partition_insertion
+close $handle
+puts "clock: partition registers $partition_insertion ps behind the partition clock pin at SS"
+
+# Build the tree balanced to the partitions' insertion, and cut its delay chains where they
+# overshoot, as behind the cascaded cfg_clk gates by up to 370 ps
+set macro_clocks [detach_gated_macro_clocks]
+clock_tree_synthesis \
+    -root_buf $cts_root_buffer \
+    -buf_list $cts_buffers \
+    -sink_clustering_enable \
+    -sink_clustering_size $cts_cluster_size \
+    -sink_clustering_max_diameter $cts_cluster_diameter \
+    -dont_use_dummy_load \
+    -repair_clock_nets
+attach_macro_clocks $macro_clocks ICGx4_ASAP7_75t_R 1
+
+# Size up the register clock gates, whose ICGx1 is slow behind a long wire and hardly faster at FF
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+        $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+    }
+}
+
+# Cut the delay chains to bring the plain tree, the gated branches and the partition registers together
+balance_clock_branches ss [dict create ecmp_partition $partition_insertion]
+
+# Measure the branches again, outer gates ahead of the gates behind them
+set block [ord::get_db_block]
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+set plain {}
+set gated {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+    set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
+    if {$gate eq ""} {
+        lappend plain [get_pins [$inst getName]/CLK]
+    } else {
+        dict lappend gated $gate [get_pins [$inst getName]/CLK]
+    }
+}
+set targets [dict create ss [mean_clock_arrival_at $plain ss] ff [mean_clock_arrival_at $plain ff]]
+set outer {}
+set inner {}
+foreach name [lsort [dict keys $gated]] {
+    if {[clock_gate_above [[[$block findInst $name] findITerm CLK] getNet]] eq ""} {
+        lappend outer $name
+    } else {
+        lappend inner $name
+    }
+}
+
+# Hang the gates that stay late on earlier nets
+foreach name [concat $outer $inner] {
+    set lates [dict map {corner target} $targets {expr {[mean_clock_arrival_at [dict get $gated $name] $corner] - $target}}]
+    if {[tcl::mathfunc::max {*}[dict values $lates]] > 20.0} {
+        hang_gate_earlier [$block findInst $name] $lates 60.0
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+}
+
+# The quality SRAM gates too, against the plain tree
+foreach entry $macro_clocks {
+    lassign $entry term net gate
+    set pin [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+    set arrival [clock_pin_arrival $pin]
+    set lates [dict map {corner target} $targets {expr {[lindex [dict get $arrival $corner] 1] - $target}}]
+    if {[tcl::mathfunc::max {*}[dict values $lates]] > 20.0} {
+        hang_gate_earlier $gate $lates 60.0
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+    }
+}

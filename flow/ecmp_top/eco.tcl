@@ -1,0 +1,31 @@
+# ecmp_top ECO on the routed database
+source flow/lib/common.tcl
+source flow/lib/backend.tcl
+source flow/lib/eco.tcl
+source flow/$::level/setup.tcl
+
+read_db $::build/5_2_route.odb
+load_libraries 0
+set ::clock_tree_built 1
+read_flow_constraints
+set_parasitic_estimates
+set_dont_use $place_dont_use
+set_thread_count $route_threads
+
+# Time the routed layout
+eco_extract $::build/5_2_route.odb $::build/5_3_eco_before.spef
+report_stage_timing 5_3_eco_before
+
+# Repair what the extracted layout misses, and route the changes
+if {[eco_repair_timing $eco_setup_margin $eco_hold_margin]} {
+    set_routing_layers -signal M2-$route_max_layer -clock M4-$route_max_layer
+
+    # The router can stop on an untouched pin that it no longer reaches (DRT-1231). Take the wires
+    # off that pin's net and route again, and keep the routed database if that does not help.
+    eco_detailed_route $::reports/5_3_eco_drc.rpt 3
+    report_route_violations 5_3_eco
+}
+
+check_placement -verbose
+report_cells 5_3_eco
+write_stage 5_3_eco

@@ -1,0 +1,357 @@
+# Flow library from the clock tree on
+
+# Stages from the clock tree on leave scan_en free for hold, so that shift paths get hold repair.
+# Its setup paths at the functional rate are not real in either mode, because shift runs at 100 MHz.
+proc read_flow_constraints {} {
+    read_constraints
+    unset_case_analysis [get_ports scan_en]
+    set_false_path -setup -from [get_ports scan_en]
+}
+
+# Early and late arrival of the rising clock edge at a clock pin, in ps, as {corner {early late}}
+proc clock_pin_arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set found {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop} [$path tag] -> corner clock]} continue
+            set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+            set index [expr {$side eq "min" ? 0 : 1}]
+            if {![dict exists $found $corner]} {
+                dict set found $corner [list $time $time]
+            }
+            set pair [dict get $found $corner]
+            set bound [expr {$side eq "min" ? min($time, [lindex $pair 0]) : max($time, [lindex $pair 1])}]
+            dict set found $corner [lreplace $pair $index $index $bound]
+        }
+        $paths finish
+    }
+    return $found
+}
+
+# Insertion delay and skew at the registers and at the macro clock pins, midway between early and late
+proc report_clock_tree {stage} {
+    # Path iterators need arrivals that are up to date
+    sta::worst_slack_cmd max
+    set report [open $::reports/${stage}_clock.txt w]
+    set macro_pins {}
+    foreach inst [get_cells -hierarchical *] {
+        if {![[[sta::sta_to_db_inst $inst] getMaster] isBlock]} continue
+        foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+            if {[sta::is_clock $pin]} {
+                lappend macro_pins $pin
+            }
+        }
+    }
+    foreach {group pins} [list registers [all_registers -clock_pins] macros $macro_pins] {
+        set spans {}
+        foreach pin $pins {
+            dict for {corner pair} [clock_pin_arrival $pin] {
+                set middle [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
+                if {![dict exists $spans $corner]} {
+                    dict set spans $corner [list $middle $middle 0.0 0]
+                }
+                lassign [dict get $spans $corner] least most sum count
+                dict set spans $corner [list [expr {min($least, $middle)}] [expr {max($most, $middle)}] \
+                    [expr {$sum + $middle}] [expr {$count + 1}]]
+            }
+        }
+        dict for {corner span} $spans {
+            lassign $span least most sum count
+            set line [format "%s %s %s: %d pins, insertion %.1f to %.1f ps, mean %.1f ps, skew %.1f ps" \
+                $stage $corner $group $count $least $most [expr {$sum / $count}] [expr {$most - $least}]]
+            puts "clock: $line"
+            puts $report $line
+        }
+    }
+    close $report
+}
+
+# Global route, then stop on any overflow once its report is written
+proc route_globally {stage args} {
+    utl::teeStringBegin
+    global_route -allow_congestion {*}$args
+    set log [utl::teeStringEnd]
+    set overflow ""
+    foreach line [split $log "\n"] {
+        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> total]} {
+            set overflow $total
+        }
+    }
+    if {$overflow eq ""} {
+        error "$stage: no congestion report in the global router's log"
+    }
+    puts "flow: $stage: global route overflow $overflow"
+    set handle [open $::reports/${stage}_overflow.txt w]
+    puts $handle "overflow $overflow"
+    close $handle
+    if {$overflow > 0} {
+        error "$stage: global route left $overflow overflow"
+    }
+}
+
+# Markers left by the detailed router
+proc report_route_violations {stage} {
+    set markers [drt::detailed_route_num_drvs]
+    puts "flow: $stage: $markers routing violations"
+    set handle [open $::reports/${stage}_violations.txt w]
+    puts $handle "violations $markers"
+    close $handle
+}
+
+# Take the clock pins of macros behind a clock gate off the gated net, so that the tree builder
+# builds no macro tree with delay buffers around them
+proc detach_gated_macro_clocks {} {
+    set detached {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$term isInputSignal]} continue
+            foreach driver [$net getITerms] {
+                set gate [$driver getInst]
+                if {[$driver isOutputSignal] && [string match ICG* [[$gate getMaster] getName]]} {
+                    lappend detached [list $term $net $gate]
+                    $term disconnect
+                    break
+                }
+            }
+        }
+    }
+    puts "clock: [llength $detached] macro clock pins taken off their gates for the tree"
+    return $detached
+}
+
+# Put the macro clock pins back, and hang each of their gates on the register tree some levels above
+# the leaves, where the gate's own delay brings the macro level with the registers. The gates are
+# sized up, because a macro clock pin is 25 fF.
+proc attach_macro_clocks {detached gate_master levels} {
+    set block [ord::get_db_block]
+
+    # Nets of the tree that drive leaf buffers
+    set leaf_drivers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        foreach term [$net getITerms] {
+            if {[$term isInputSignal] && [regexp {^(SDF|DFF)} [[[$term getInst] getMaster] getName]]} {
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal]} {
+                        dict set leaf_drivers [[$driver getInst] getName] [$driver getInst]
+                    }
+                }
+                break
+            }
+        }
+    }
+    set drivers $leaf_drivers
+    for {set level 0} {$level < $levels} {incr level} {
+        set branches {}
+        set next_drivers {}
+        dict for {name buffer} $drivers {
+            set input [[$buffer findITerm A] getNet]
+            if {$input eq "NULL"} continue
+            dict set branches [$input getName] $input
+            foreach driver [$input getITerms] {
+                if {[$driver isOutputSignal] && [[$driver getInst] findITerm A] ne "NULL"} {
+                    dict set next_drivers [[$driver getInst] getName] [$driver getInst]
+                }
+            }
+        }
+        set drivers $next_drivers
+    }
+
+    set gates {}
+    foreach entry $detached {
+        lassign $entry term net gate
+        $term connect $net
+        dict set gates [$gate getName] $gate
+    }
+    dict for {name gate} $gates {
+        lassign [$gate getLocation] gate_x gate_y
+        set domain [clock_gate_above [[$gate findITerm CLK] getNet]]
+        set best ""
+        set best_distance 0
+        dict for {branch_name branch} $branches {
+            # Stay below the same gate, so that the macro keeps its own clock and enable
+            if {[clock_gate_above $branch] ne $domain} continue
+            foreach driver [$branch getITerms] {
+                if {![$driver isOutputSignal]} continue
+                lassign [[$driver getInst] getLocation] x y
+                set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $branch
+                    set best_distance $distance
+                }
+            }
+        }
+        set clock_term [$gate findITerm CLK]
+        $clock_term disconnect
+        $clock_term connect $best
+        $gate swapMaster [[ord::get_db] findMaster $gate_master]
+    }
+    puts "clock: [llength $detached] macro clock pins back on their gates, [dict size $gates] gates on [dict size $branches] branches of the register tree"
+}
+
+# Mean rising-edge arrival at a list of clock pins at one corner, in ps
+proc mean_clock_arrival_at {pins corner} {
+    set sum 0.0
+    set count 0
+    foreach pin $pins {
+        set arrival [clock_pin_arrival $pin]
+        if {![dict exists $arrival $corner]} continue
+        lassign [dict get $arrival $corner] early late
+        set sum [expr {$sum + ($early + $late) / 2}]
+        incr count
+    }
+    return [expr {$count ? $sum / $count : ""}]
+}
+
+# The clock gate above a net of the tree, through its buffers, or "" below the root
+proc clock_gate_above {net} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        set driver ""
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver [$term getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return ""
+        }
+        if {[string match ICG* [[$driver getMaster] getName]]} {
+            return [$driver getName]
+        }
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            return ""
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+
+# Move a tree input up the chain of single-load buffers in front of it by about shift ps, and
+# remove the buffers that are left without a load
+proc shorten_delay_chain {term shift corner} {
+    set chain [list [$term getNet]]
+    while 1 {
+        set net [lindex $chain end]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] || [llength [$net getITerms]] != 2} break
+        lappend chain [[$driver findITerm A] getNet]
+    }
+    set times {}
+    foreach net $chain {
+        set driver [lindex [lmap candidate [$net getITerms] {expr {[$candidate isOutputSignal] ? $candidate : [continue]}}] 0]
+        set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+        lappend times [lindex [dict get [clock_pin_arrival $pin] $corner] 1]
+    }
+    set best 0
+    for {set index 1} {$index < [llength $chain]} {incr index} {
+        if {abs([lindex $times 0] - [lindex $times $index] - $shift) < abs([lindex $times 0] - [lindex $times $best] - $shift)} {
+            set best $index
+        }
+    }
+    if {$best == 0} {
+        return 0
+    }
+    set net [$term getNet]
+    $term disconnect
+    $term connect [lindex $chain $best]
+    for {set index 0} {$index < $best} {incr index} {
+        set driver [[lindex [$net getITerms] 0] getInst]
+        set next_net [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $next_net
+    }
+    return $best
+}
+
+# The input of the first buffer below the delay chain that feeds a register, or "" without one
+proc chain_end_above {inst} {
+    set term [$inst findITerm CLK]
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set net [$term getNet]
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            }
+        }
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+            return ""
+        }
+        if {[string match delaybuf_* [$driver getName]]} {
+            return $term
+        }
+        set term [$driver findITerm A]
+    }
+    return ""
+}
+
+# Cut the tree builder's delay chains where they overshoot: the plain register tree against the
+# registers of the hardened blocks (their clock pin plus the insertion of their view), then each
+# gated branch against the plain tree
+proc balance_clock_branches {corner block_insertion} {
+    set block [ord::get_db_block]
+    set_propagated_clock [all_clocks]
+    for {set round 0} {$round < 2} {incr round} {
+        set plain {}
+        set plain_insts {}
+        set gated {}
+        foreach inst [$block getInsts] {
+            set master [$inst getMaster]
+            if {[$master isBlock] || ![regexp {^(SDF|DFF)} [$master getName]]} continue
+            set gate [clock_gate_above [[$inst findITerm CLK] getNet]]
+            set pin [get_pins [$inst getName]/CLK]
+            if {$gate eq ""} {
+                lappend plain $pin
+                lappend plain_insts $inst
+            } else {
+                dict lappend gated $gate $pin
+            }
+        }
+        estimate_parasitics -placement
+        sta::worst_slack_cmd max
+        set plain_mean [mean_clock_arrival_at $plain $corner]
+        set target $plain_mean
+        set block_means {}
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isBlock] || ![dict exists $block_insertion [[$inst getMaster] getName]]} continue
+            foreach term [$inst getITerms] {
+                set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+                if {[$term isInputSignal] && [sta::is_clock $pin]} {
+                    lappend block_means [expr {[lindex [dict get [clock_pin_arrival $pin] $corner] 1] + [dict get $block_insertion [[$inst getMaster] getName]]}]
+                }
+            }
+        }
+        if {[llength $block_means]} {
+            set target [expr {[tcl::mathop::+ {*}$block_means] / [llength $block_means]}]
+        }
+        puts [format "clock: round %d, plain tree %.1f ps, target %.1f ps" $round $plain_mean $target]
+
+        # The plain tree, through the chain above its first register
+        if {$plain_mean - $target > 10.0} {
+            set term [chain_end_above [lindex $plain_insts 0]]
+            if {$term ne ""} {
+                set cut [shorten_delay_chain $term [expr {$plain_mean - $target}] $corner]
+                puts [format "clock: plain tree %.1f ps late, %d delay buffers cut" [expr {$plain_mean - $target}] $cut]
+            }
+        }
+        dict for {name pins} $gated {
+            set late [expr {[mean_clock_arrival_at $pins $corner] - $target}]
+            if {$late > 10.0} {
+                set cut [shorten_delay_chain [[$block findInst $name] findITerm CLK] $late $corner]
+                puts [format "clock: gate %s %.1f ps late, %d delay buffers cut" $name $late $cut]
+            }
+        }
+    }
+}

@@ -1,0 +1,87 @@
+# Routed database ECO
+
+# Extract the routed layout and annotate both corners. Extraction runs in a session of its own,
+# because it drops the router's patches, and the ECO's detailed route would then redo every net.
+proc eco_extract {database spef} {
+    exec env DATABASE=$database SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc eco_cell_state {inst} {
+    return [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# Repair slew, capacitance and timing on the extracted layout, then route only what moved or changed
+proc eco_repair_timing {setup_margin hold_margin} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [eco_cell_state $inst]
+    }
+
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+
+    # Legalize with the unchanged cells locked, so that only new and resized cells move
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $before $name] && [dict get $before $name] eq [eco_cell_state $inst]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+
+    # Take the wires off every net with a new, moved or resized cell
+    set touched [dict create]
+    set changed 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [eco_cell_state $inst]} continue
+        incr changed
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set touched [$net getName] $net
+            }
+        }
+    }
+    dict for {name net} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+    global_route -end_incremental
+    return $changed
+}
+
+proc eco_detailed_route {drc_report attempts} {
+    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            return
+        }
+        if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} break
+        set term [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
+        set net [$term getNet]
+        puts "eco: attempt $attempt stopped at $inst_name/$pin_name, wires of [$net getName] taken off"
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: FAIL detailed route of the changes stopped ($message), the routed database is kept"
+    file copy -force $::build/5_2_route.odb $::build/5_3_eco.odb
+    exit 0
+}
