@@ -10,9 +10,10 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top placed: four partitions in a row, the quality SRAMs in the west column](doc/images/ecmp_top_placed.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are in place at both levels. Clock trees, routing, GDS and
-the full sign-off runs are open (see Status).
+The design is **not signed off**. The partition is routed to GDS and its full
+sign-off run fails only on static IR drop and clock slew at TT. The top is
+placed and its clock tree is being built; its routing, GDS and sign-off run
+are open (see Status).
 
 ## Targets and results
 
@@ -23,15 +24,19 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 |---|---|---|---|
 | Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 12 bench runs | sign-off `bench`, commit `4b49529` |
 | Throughput | 1 result per cycle per pipe | 1.0000 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
-| `core_clk` setup, partition | 1.0 GHz at SS | WNS +19.0 ps at placement | runs/p05_carry_chains.rst |
+| `core_clk` setup, partition | 1.0 GHz at SS | +19.0 ps, routed, sign-off `slack` with extracted parasitics and 5 % OCV | runs/s02_partition_signoff_second.rst, commit `5a1873d` |
+| Hold, partition | at FF, 8 ps uncertainty | +2.9 ps, routed, sign-off `slack` | runs/s02_partition_signoff_second.rst |
 | `core_clk` setup, top | 1.0 GHz at SS | WNS -12.3 ps at placement | runs/p05_carry_chains.rst, commit `b1d43e4` |
-| Hold at FF | 8 ps uncertainty | not run (no clock tree yet) | |
+| Hold, top | at FF, 8 ps uncertainty | not run (the top has no routed database yet) | |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
 | Macros per partition | 10 after the rebank | 6 `fakeram_256x64`, 4 `fakeregfile_128x64` | `make check-netlist` |
 | SLVT share | at most 32 % of cells at each level | 0 % at both levels | `make check-vt` |
 | Partition outline | about 1:1.1, 54 % starting utilization | 102.6 x 127.4 um core (1:1.24), 53.9 % | runs/p02_partition_outline.rst |
 | Top outline | about 3.5:1, channels at most 12 um | 484.9 x 164.2 um die (2.95:1), 10.5 um channels | runs/t01_top_placement.rst |
-| Static IR drop | 0.5 % partition, 2.5 % top, of 3 % per rail | not run | |
+| Static IR drop, partition | 0.5 % | 0.597 % on VDD, fed at its M6 pins (open, in `signoff/pending`) | runs/s02_partition_signoff_second.rst |
+| Static IR drop, top | 2.5 % | not run | |
+| Clock slew at TT, partition | 60 ps | 71.9 ps on 12 of 2,286 clock pins (open, in `signoff/pending`) | runs/s02_partition_signoff_second.rst |
+| Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | runs/s02_partition_signoff_second.rst |
 | Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized) | runs/s01_first_synthesis.rst |
 | Line and branch coverage | 90 % | passed at both levels | sign-off `coverage`, commit `06faf4c` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 at both levels; 18 of 20 (top) and 14 of 20 (partition) in control logic | runs/b02_mutants.rst |
@@ -46,13 +51,21 @@ Closed: the specification and interface, the reference model, the full RTL of
 both levels, the self-checking testbench (12 runs, all passing, 27 of 30 mutants caught at both levels), the
 constraints of both modes at both levels, synthesis, floorplans and placement
 of both levels, the four-state reset simulation and the netlist and Vt checks.
+The partition is scan-stitched, clock-tree built, routed with no violations,
+streamed to GDS (`doc/images/ecmp_partition_routed.png`), and its full
+sign-off run passes every check but two (runs/s02_partition_signoff_second.rst).
 
 Open, and listed in `signoff/pending` where the sign-off judges them:
 
-- the top's placed setup slack (-12.3 ps, before timing repair);
-- scan stitching, clock trees, routing, GDS, hand-off views and the full
-  sign-off runs of both levels;
-- flat timing, the scan shift simulation, IR drop and the final layout checks;
+- the partition's static IR drop (0.597 % of 0.5 %) and its clock slew at TT
+  (71.9 of 60 ps on 12 pins), in `signoff/pending`;
+- the top's clock tree, routing, GDS and full sign-off run; its placed setup
+  slack was -12.3 ps before timing repair;
+- flat timing of the top with the four partitions, the scan shift simulation
+  through every chain and the final layout checks: their scripts
+  (`scripts/flat_timing.tcl`, `scripts/scan_shift.py`,
+  `scripts/clock_report.tcl`) are committed but have not yet been run on
+  final databases of both levels, so no figure is claimed for them;
 
 The RTL is frozen at commit `b1d43e4`. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded in `runs/`. The rebank of
