@@ -61,11 +61,13 @@ Open, and listed in `signoff/pending` where the sign-off judges them:
   (71.9 of 60 ps on 12 pins), in `signoff/pending`;
 - the top's clock tree, routing, GDS and full sign-off run; its placed setup
   slack was -12.3 ps before timing repair;
-- flat timing of the top with the four partitions, the scan shift simulation
-  through every chain and the final layout checks: their scripts
-  (`scripts/flat_timing.tcl`, `scripts/scan_shift.py`,
-  `scripts/clock_report.tcl`) are committed but have not yet been run on
-  final databases of both levels, so no figure is claimed for them;
+- flat timing of the top with the four partitions and the final layout
+  checks: their scripts (`scripts/flat_timing.tcl`, `scripts/clock_report.tcl`)
+  are committed but have not been run on final databases of both levels, so
+  no figure is claimed for them;
+- the scan shift simulation (`scripts/scan_shift.py`) passed through all four
+  chains of the placed partition and failed as it should with one scan enable
+  tied low (runs/p07_scan_chains.rst); it has not been run on the top;
 
 The RTL is frozen at commit `b1d43e4`. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded in `runs/`. The rebank of
