@@ -24,4 +24,4 @@ p08_srams_on_pitch,2026-12-20,uncommitted,ecmp_partition,5_2_route,4.1,0.0,2.8,0
 s01_partition_signoff,2026-12-20,uncommitted,ecmp_partition,signoff,5.0,0.0,3.2,0,0,7603,17181
 t02_top_tree_builder_balance,2026-12-20,uncommitted,ecmp_top,4_1_cts,-386.6,-106576.4,-775.9,,,,
 t02_top_chains_cut,2026-12-20,uncommitted,ecmp_top,4_1_cts,-261.5,-928.7,-405.3,,,,
-s02_partition_signoff,2026-12-20,uncommitted,ecmp_partition,6_final,19.0,0.0,2.9,0,0,7611.1,17201
+s02_partition_signoff,2026-12-20,uncommitted,ecmp_partition,signoff,19.0,0.0,2.9,0,0,7611,17201

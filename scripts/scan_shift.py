@@ -47,7 +47,16 @@ def parse_module(body):
             continue
         match = STATEMENT.match(statement)
         if match:
-            pins = {pin.lstrip("\\").strip(): net.strip() for pin, net in CONNECTION.findall(match.group(3))}
+            pins = {}
+            for pin, net in CONNECTION.findall(match.group(3)):
+                pin = pin.lstrip("\\").strip()
+                net = net.strip()
+                if net.startswith("{"):
+                    bits = [bit.strip() for bit in net.strip("{}").split(",")]
+                    for index, bit in enumerate(reversed(bits)):
+                        pins[f"{pin}[{index}]"] = bit
+                else:
+                    pins[pin] = net
             instances.append((match.group(1), match.group(2), pins))
     return ports, instances, assigns
 

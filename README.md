@@ -24,8 +24,8 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 |---|---|---|---|
 | Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 12 bench runs | sign-off `bench`, commit `4b49529` |
 | Throughput | 1 result per cycle per pipe | 1.0000 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
-| `core_clk` setup, partition | 1.0 GHz at SS | +19.0 ps, routed, sign-off `slack` with extracted parasitics and 5 % OCV | runs/s02_partition_signoff_second.rst, commit `5a1873d` |
-| Hold, partition | at FF, 8 ps uncertainty | +2.9 ps, routed, sign-off `slack` | runs/s02_partition_signoff_second.rst |
+| `core_clk` setup, partition | 1.0 GHz at SS | +19.0 ps, routed, sign-off `slack` with extracted parasitics and 5 % OCV | runs/s02_partition_signoff.rst, commit `5a1873d` |
+| Hold, partition | at FF, 8 ps uncertainty | +2.9 ps, routed, sign-off `slack` | runs/s02_partition_signoff.rst |
 | `core_clk` setup, top | 1.0 GHz at SS | WNS -12.3 ps at placement | runs/p05_carry_chains.rst, commit `b1d43e4` |
 | Hold, top | at FF, 8 ps uncertainty | not run (the top has no routed database yet) | |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
@@ -33,10 +33,10 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 | SLVT share | at most 32 % of cells at each level | 0 % at both levels | `make check-vt` |
 | Partition outline | about 1:1.1, 54 % starting utilization | 102.6 x 127.4 um core (1:1.24), 53.9 % | runs/p02_partition_outline.rst |
 | Top outline | about 3.5:1, channels at most 12 um | 484.9 x 164.2 um die (2.95:1), 10.5 um channels | runs/t01_top_placement.rst |
-| Static IR drop, partition | 0.5 % | 0.597 % on VDD, fed at its M6 pins (open, in `signoff/pending`) | runs/s02_partition_signoff_second.rst |
+| Static IR drop, partition | 0.5 % | 0.597 % on VDD, fed at its M6 pins (open, in `signoff/pending`) | runs/s02_partition_signoff.rst |
 | Static IR drop, top | 2.5 % | not run | |
-| Clock slew at TT, partition | 60 ps | 71.9 ps on 12 of 2,286 clock pins (open, in `signoff/pending`) | runs/s02_partition_signoff_second.rst |
-| Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | runs/s02_partition_signoff_second.rst |
+| Clock slew at TT, partition | 60 ps | 71.9 ps on 12 of 2,286 clock pins (open, in `signoff/pending`) | runs/s02_partition_signoff.rst |
+| Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | runs/s02_partition_signoff.rst |
 | Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized) | runs/s01_first_synthesis.rst |
 | Line and branch coverage | 90 % | passed at both levels | sign-off `coverage`, commit `06faf4c` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 at both levels; 18 of 20 (top) and 14 of 20 (partition) in control logic | runs/b02_mutants.rst |
@@ -53,7 +53,7 @@ constraints of both modes at both levels, synthesis, floorplans and placement
 of both levels, the four-state reset simulation and the netlist and Vt checks.
 The partition is scan-stitched, clock-tree built, routed with no violations,
 streamed to GDS (`doc/images/ecmp_partition_routed.png`), and its full
-sign-off run passes every check but two (runs/s02_partition_signoff_second.rst).
+sign-off run passes every check but two (runs/s02_partition_signoff.rst).
 
 Open, and listed in `signoff/pending` where the sign-off judges them:
 
