@@ -25,3 +25,11 @@ s01_partition_signoff,2026-12-20,uncommitted,ecmp_partition,signoff,5.0,0.0,3.2,
 t02_top_tree_builder_balance,2026-12-20,uncommitted,ecmp_top,4_1_cts,-386.6,-106576.4,-775.9,,,,
 t02_top_chains_cut,2026-12-20,uncommitted,ecmp_top,4_1_cts,-261.5,-928.7,-405.3,,,,
 s02_partition_signoff,2026-12-20,uncommitted,ecmp_partition,signoff,19.0,0.0,2.9,0,0,7611,17201
+t03_top_grt,2026-12-20,uncommitted,ecmp_top,5_1_grt,-41.6,-1649.7,-172.0,0,,58550,18706
+t03_top_final,2026-12-20,uncommitted,ecmp_top,6_final,-35.2,-592.8,-120.2,0,0,58556,18787
+f01_flat_func_ss,2026-12-20,uncommitted,ecmp_top,flat,-11.2,-400.5,6.5,,,,
+f01_flat_func_ff,2026-12-20,uncommitted,ecmp_top,flat,117.1,0.0,-20.5,,,,
+f01_flat_shift_ss,2026-12-20,uncommitted,ecmp_top,flat,4939.7,0.0,-233.6,,,,
+f01_flat_shift_ff,2026-12-20,uncommitted,ecmp_top,flat,4938.9,0.0,-183.1,,,,
+c02_checks_on_bad_inputs,2026-12-20,uncommitted,both,check,,,,,,,
+s03_top_signoff,2026-12-20,uncommitted,ecmp_top,signoff,-13.0,-534.6,-50.2,0,0,58556,18787

@@ -207,7 +207,7 @@ def check_layers(facts, level, failures):
 def next_scan_net(net, repeaters, by_scan_net, outputs, blocks):
     """The net behind a repeater or lockup latch that leads on to a scan input, a block or a scan output"""
     frontier = [net]
-    for _ in range(8):
+    for _ in range(64):
         following = []
         for current in frontier:
             for target in repeaters.get(current, []):

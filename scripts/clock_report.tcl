@@ -34,7 +34,7 @@ foreach netlist $netlists {
 link_design $level
 read_spef build/$level/6_final.spef
 if {$level eq "ecmp_top"} {
-    foreach partition [get_full_name [get_cells u_partition*]] {
+    foreach partition [lmap cell [get_cells u_partition*] {get_full_name $cell}] {
         read_spef -path $partition build/ecmp_partition/6_final.spef
     }
 }

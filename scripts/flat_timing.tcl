@@ -28,8 +28,8 @@ close $handle
 read_verilog $partition_netlist
 read_verilog $top_netlist
 link_design ecmp_top
-set partitions [lsort [get_full_name [get_cells u_partition*]]]
-if {[llength $partitions] != 4 || [get_property [lindex [get_cells u_partition0] 0] is_hierarchical] != 1} {
+set partitions [lsort [lmap cell [get_cells u_partition*] {get_full_name $cell}]]
+if {[llength $partitions] != 4 || [llength [get_cells -quiet u_partition0/*]] == 0} {
     puts "flat_timing: FAIL the partitions are not linked to their netlist"
     exit 1
 }

@@ -105,7 +105,7 @@ class Chains:
             inverted ^= inversion
         return length, inverted, ends[net]
 
-    def leads_on(self, net, ends, depth=6):
+    def leads_on(self, net, ends, depth=64):
         if net in ends or net in self.flops:
             return True
         if depth == 0:

@@ -40,6 +40,12 @@ sdc = ["constraints/ecmp_top/func.sdc"]
 name = "shift"
 sdc = ["constraints/ecmp_top/shift.sdc"]
 
+# responses are OKAY or SLVERR only
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the block answers OKAY (0) or SLVERR (2), so bit 0 of each response is always low"
+
 # the top's own chains run through both clock domains
 [[allow]]
 what = "latch"

@@ -10,10 +10,11 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top placed: four partitions in a row, the quality SRAMs in the west column](doc/images/ecmp_top_placed.png)
 
-The design is **not signed off**. The partition is routed to GDS and its full
-sign-off run fails only on static IR drop and clock slew at TT. The top is
-placed and its clock tree is being built; its routing, GDS and sign-off run
-are open (see Status).
+The design is **not signed off**. Both levels are routed to GDS and have had
+one full sign-off run each. The partition fails only on static IR drop and
+clock slew at TT; the top fails on setup (-13.0 ps), hold, slew, and on power
+and IR, which did not run (runs/s03_top_signoff.rst). Every miss is in
+`signoff/pending`.
 
 ## Targets and results
 
@@ -26,15 +27,15 @@ placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
 | Throughput | 1 result per cycle per pipe | 1.0000 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
 | `core_clk` setup, partition | 1.0 GHz at SS | +19.0 ps, routed, sign-off `slack` with extracted parasitics and 5 % OCV | runs/s02_partition_signoff.rst, commit `5a1873d` |
 | Hold, partition | at FF, 8 ps uncertainty | +2.9 ps, routed, sign-off `slack` | runs/s02_partition_signoff.rst |
-| `core_clk` setup, top | 1.0 GHz at SS | WNS -12.3 ps at placement | runs/p05_carry_chains.rst, commit `b1d43e4` |
-| Hold, top | at FF, 8 ps uncertainty | not run (the top has no routed database yet) | |
+| `core_clk` setup, top | 1.0 GHz at SS | -13.0 ps, routed, sign-off `slack` (open) | runs/s03_top_signoff.rst |
+| Hold, top | at FF, 8 ps uncertainty | -11.9 ps func FF, -50.2 ps shift SS (open) | runs/s03_top_signoff.rst |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
 | Macros per partition | 10 after the rebank | 6 `fakeram_256x64`, 4 `fakeregfile_128x64` | `make check-netlist` |
 | SLVT share | at most 32 % of cells at each level | 0 % at both levels | `make check-vt` |
 | Partition outline | about 1:1.1, 54 % starting utilization | 102.6 x 127.4 um core (1:1.24), 53.9 % | runs/p02_partition_outline.rst |
 | Top outline | about 3.5:1, channels at most 12 um | 484.9 x 164.2 um die (2.95:1), 10.5 um channels | runs/t01_top_placement.rst |
 | Static IR drop, partition | 0.5 % | 0.597 % on VDD, fed at its M6 pins (open, in `signoff/pending`) | runs/s02_partition_signoff.rst |
-| Static IR drop, top | 2.5 % | not run | |
+| Static IR drop, top | 2.5 % | did not run: the locked limits' regfile power adder has no regfile at the top | runs/s03_top_signoff.rst |
 | Clock slew at TT, partition | 60 ps | 71.9 ps on 12 of 2,286 clock pins (open, in `signoff/pending`) | runs/s02_partition_signoff.rst |
 | Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | runs/s02_partition_signoff.rst |
 | Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized) | runs/s01_first_synthesis.rst |
@@ -59,15 +60,17 @@ Open, and listed in `signoff/pending` where the sign-off judges them:
 
 - the partition's static IR drop (0.597 % of 0.5 %) and its clock slew at TT
   (71.9 of 60 ps on 12 pins), in `signoff/pending`;
-- the top's clock tree, routing, GDS and full sign-off run; its placed setup
-  slack was -12.3 ps before timing repair;
-- flat timing of the top with the four partitions and the final layout
-  checks: their scripts (`scripts/flat_timing.tcl`, `scripts/clock_report.tcl`)
-  are committed but have not been run on final databases of both levels, so
-  no figure is claimed for them;
-- the scan shift simulation (`scripts/scan_shift.py`) passed through all four
-  chains of the placed partition and failed as it should with one scan enable
-  tied low (runs/p07_scan_chains.rst); it has not been run on the top;
+- the top's sign-off misses (runs/s03_top_signoff.rst, runs/t03_top_to_gds.rst):
+  setup -13.0 ps at SS on hit inputs into the partition pins, hold -11.9 ps at
+  FF and -50.2 ps in shift mode, a 1.49 ns slew on the tie-low net, clock slew
+  114 ps at TT; power and IR stop because the locked limits give the top a
+  regfile power adder while the regfiles sit only inside the partitions;
+- flat timing of the top with the four partitions fails (setup -11.2 ps at SS,
+  hold -20.5 ps at FF, -233.6 ps in shift at SS; runs/f01_flat_timing.rst);
+- the scan shift simulation passes on the final netlists (4 chains in the
+  partition, 20 at the top), and the clock report and floorplan check pass on
+  both final layouts; each was seen to fail on a bad input (runs/c02, runs/p07);
+- `make signoff` has not yet been run end to end from a clean checkout;
 
 The RTL is frozen at commit `b1d43e4`. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded in `runs/`. The rebank of
