@@ -94,11 +94,11 @@ build/$(1)/5_2_route.odb: build/$(1)/5_2_route.stamp
 	@test -f $$@
 
 build/$(1)/5_3_eco.stamp: build/$(1)/5_2_route.odb FORCE
-	@$$(STAMP) $$@ $$< flow/$(1)/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY) flow/lib/eco.tcl flow/lib/extract.tcl
+	@$$(STAMP) $$@ $$< flow/eco.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY) flow/lib/eco.tcl flow/lib/extract.tcl
 
 build/$(1)/5_3_eco.odb: build/$(1)/5_3_eco.stamp
 	@rm -f $$@
-	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/$(1)/eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
+	LEVEL=$(1) BUILD=build/$(1) $(OPENROAD) -no_init -exit flow/eco.tcl 2>&1 | tee build/$(1)/logs/5_3_eco.log
 	@test -f $$@
 
 build/$(1)/6_final.stamp: build/$(1)/5_3_eco.odb FORCE

@@ -47,16 +47,7 @@ puts "clock: partition registers $partition_insertion ps behind the partition cl
 
 # Build the tree balanced to the partitions' insertion, and cut its delay chains where they
 # overshoot, as behind the cascaded cfg_clk gates by up to 370 ps
-set macro_clocks [detach_gated_macro_clocks]
-clock_tree_synthesis \
-    -root_buf $cts_root_buffer \
-    -buf_list $cts_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -dont_use_dummy_load \
-    -repair_clock_nets
-attach_macro_clocks $macro_clocks ICGx4_ASAP7_75t_R 1
+set macro_clocks [build_clock_tree]
 
 # Size up the register clock gates, whose ICGx1 is slow behind a long wire and hardly faster at FF
 foreach inst [[ord::get_db_block] getInsts] {

@@ -195,6 +195,22 @@ proc attach_macro_clocks {detached gate_master levels} {
 }
 
 # Mean rising-edge arrival at a list of clock pins at one corner, in ps
+# Build the tree with the macro clock gates off it, then hang them back on the register tree.
+# Returns the detached gates, for later balancing.
+proc build_clock_tree {} {
+    set macro_clocks [detach_gated_macro_clocks]
+    clock_tree_synthesis \
+        -root_buf $::cts_root_buffer \
+        -buf_list $::cts_buffers \
+        -sink_clustering_enable \
+        -sink_clustering_size $::cts_cluster_size \
+        -sink_clustering_max_diameter $::cts_cluster_diameter \
+        -dont_use_dummy_load \
+        -repair_clock_nets
+    attach_macro_clocks $macro_clocks ICGx4_ASAP7_75t_R 1
+    return $macro_clocks
+}
+
 proc mean_clock_arrival_at {pins corner} {
     set sum 0.0
     set count 0

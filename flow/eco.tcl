@@ -1,4 +1,4 @@
-# ecmp_partition ECO on the routed database
+# ECO stage on the routed database
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
 source flow/lib/eco.tcl
