@@ -8,7 +8,7 @@ resolution partition `ecmp_partition` is hardened once and placed four times
 under the top `ecmp_top`, which holds the AXI4-Lite register block, the table
 distributor, the global timestamp and the port-quality engine.
 
-![ecmp_top placed: four partitions in a row, the quality SRAMs in the west column](doc/images/ecmp_top_placed.png)
+![ecmp_top routed: four partitions in a row, the quality SRAMs in the west column](doc/images/ecmp_top_routed.png)
 
 The design is **not signed off**. Both levels are routed to GDS and have had
 one full sign-off run each. The partition fails only on static IR drop and
