@@ -9,6 +9,12 @@ set_parasitic_estimates
 set_routing_layers -signal M2-$route_max_layer
 set_dont_use $place_dont_use
 
+# Give every constant load its own tie cell beside it, since synthesis makes one for the whole level
+foreach tie {TIELOx1_ASAP7_75t_R/L TIEHIx1_ASAP7_75t_R/H} {
+    set tie_cell [lindex [get_lib_cells [lindex [split $tie /] 0]] 0]
+    repair_tie_fanout -separation 0.5 [get_name [get_property $tie_cell library]]/$tie
+}
+
 # Buffer the ports, then repair slew, capacitance and fanout
 buffer_ports -inputs -outputs -buffer_cell $place_port_buffer
 estimate_parasitics -placement

@@ -5,7 +5,13 @@ source flow/lib/eco.tcl
 source flow/$::level/setup.tcl
 
 read_db $::build/5_2_route.odb
-load_libraries 0
+if {$hold_repair_corner eq ""} {
+    load_libraries 0
+    set eco_checks {setup hold}
+} else {
+    load_libraries 0 $hold_repair_corner
+    set eco_checks hold
+}
 set ::clock_tree_built 1
 read_flow_constraints
 set_parasitic_estimates
@@ -17,7 +23,7 @@ eco_extract $::build/5_2_route.odb $::build/5_3_eco_before.spef
 report_stage_timing 5_3_eco_before
 
 # Repair what the extracted layout misses, and route the changes
-if {[eco_repair_timing $eco_setup_margin $eco_hold_margin]} {
+if {[eco_repair_timing $eco_setup_margin $eco_hold_margin $eco_checks]} {
     set_routing_layers -signal M2-$route_max_layer -clock M4-$route_max_layer
 
     # The router can stop on an untouched pin that it no longer reaches (DRT-1231). Take the wires

@@ -7,39 +7,8 @@ set limit_ps [expr {[info exists ::env(LIMIT_PS)] ? $::env(LIMIT_PS) : 50.0}]
 file mkdir $output
 puts "clock_report: $level at $corner"
 
-# Refuse missing inputs
-set netlists [list build/$level/6_final.v]
-set spefs [list build/$level/6_final.spef]
-if {$level eq "ecmp_top"} {
-    set netlists [list build/ecmp_partition/6_final.v build/ecmp_top/6_final.v]
-    lappend spefs build/ecmp_partition/6_final.spef
-}
-foreach path [concat $netlists $spefs [list build/kit/$corner.list constraints/$level/func.sdc]] {
-    if {![file exists $path]} {
-        puts "clock_report: FAIL $path is missing"
-        exit 1
-    }
-}
-
-# Load one corner, the netlists and their parasitics
-suppress_msg 1212 1111 1140
-set handle [open build/kit/$corner.list]
-foreach lib [split [string trim [read $handle]] "\n"] {
-    read_liberty $lib
-}
-close $handle
-foreach netlist $netlists {
-    read_verilog $netlist
-}
-link_design $level
-read_spef build/$level/6_final.spef
-if {$level eq "ecmp_top"} {
-    foreach partition [lmap cell [get_cells u_partition*] {get_full_name $cell}] {
-        read_spef -path $partition build/ecmp_partition/6_final.spef
-    }
-}
-set ::clock_tree_built 1
-read_sdc constraints/$level/func.sdc
+source scripts/load_level.tcl
+load_final_level clock_report $level $corner constraints/$level/func.sdc
 sta::worst_slack_cmd max
 
 # Rising-edge arrival midway between early and late, in ps

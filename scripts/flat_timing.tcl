@@ -3,46 +3,13 @@
 set mode $::env(MODE)
 set corner $::env(CORNER)
 set output $::env(OUTPUT)
-set top_netlist build/ecmp_top/6_final.v
-set top_spef build/ecmp_top/6_final.spef
 set partition_netlist [expr {[info exists ::env(PARTITION_NETLIST)] ? $::env(PARTITION_NETLIST) : "build/ecmp_partition/6_final.v"}]
-set partition_spef build/ecmp_partition/6_final.spef
 file mkdir $output
 puts "flat_timing: $mode at $corner"
 
-# Refuse missing inputs
-foreach path [list $top_netlist $top_spef $partition_netlist $partition_spef build/kit/$corner.list constraints/ecmp_top/$mode.sdc] {
-    if {![file exists $path]} {
-        puts "flat_timing: FAIL $path is missing"
-        exit 1
-    }
-}
-
-# Load one corner and both netlists
-suppress_msg 1212 1111 1140
-set handle [open build/kit/$corner.list]
-foreach lib [split [string trim [read $handle]] "\n"] {
-    read_liberty $lib
-}
-close $handle
-read_verilog $partition_netlist
-read_verilog $top_netlist
-link_design ecmp_top
-set partitions [lsort [lmap cell [get_cells u_partition*] {get_full_name $cell}]]
-if {[llength $partitions] != 4 || [llength [get_cells -quiet u_partition0/*]] == 0} {
-    puts "flat_timing: FAIL the partitions are not linked to their netlist"
-    exit 1
-}
-
-# Parasitics of each level, the partition's once for each copy
-read_spef $top_spef
-foreach partition $partitions {
-    read_spef -path $partition $partition_spef
-}
-puts "flat_timing: [llength [get_cells -hierarchical *]] instances, parasitics of the top and [llength $partitions] partitions"
-
-set ::clock_tree_built 1
-read_sdc constraints/ecmp_top/$mode.sdc
+source scripts/load_level.tcl
+load_final_level flat_timing ecmp_top $corner constraints/ecmp_top/$mode.sdc $partition_netlist
+puts "flat_timing: [llength [get_cells -hierarchical *]] instances, parasitics of the top and [llength [get_cells u_partition*]] partitions"
 
 # Figures
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]

@@ -30,11 +30,22 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set core_outside [at_mean_arrival core_clk]
+set cfg_outside [at_mean_arrival cfg_clk]
 
-# Every port at the tester's budget
-set data_inputs [all_inputs -no_clocks]
-set_input_delay {*}$outside -max 2000 $data_inputs
-set_input_delay {*}$outside -min 0 $data_inputs
-set_output_delay {*}$outside -max 2000 [all_outputs]
-set_output_delay {*}$outside -min 0 [all_outputs]
+# AXI4-Lite and its reset on cfg_clk, as in functional mode, whose registers the tree clocks later
+set cfg_inputs [get_ports {axi_awvalid axi_awaddr axi_wvalid axi_wdata axi_wstrb axi_bready axi_arvalid axi_araddr axi_rready cfg_rst_n}]
+set cfg_outputs [get_ports {axi_awready axi_wready axi_bvalid axi_bresp axi_arready axi_rvalid axi_rdata axi_rresp}]
+set_input_delay {*}$cfg_outside -max 2000 $cfg_inputs
+set_input_delay {*}$cfg_outside -min 0 $cfg_inputs
+set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
+set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
+
+# Every core_clk port at the tester's budget
+set core_inputs [get_ports {hit_valid hit_group hit_acl_override hit_acl_group hit_hash_a hit_hash_b hit_length result_ready
+    load_sample_* depth_sample_* core_rst_n cfg_phase scan_en scan_in}]
+set core_outputs [get_ports {hit_ready result_valid result_next_hop result_port result_length scan_out}]
+set_input_delay {*}$core_outside -max 2000 $core_inputs
+set_input_delay {*}$core_outside -min 0 $core_inputs
+set_output_delay {*}$core_outside -max 2000 $core_outputs
+set_output_delay {*}$core_outside -min 0 $core_outputs

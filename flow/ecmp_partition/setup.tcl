@@ -42,6 +42,7 @@ set cts_cluster_size 12
 set cts_cluster_diameter 25
 set cts_setup_margin 5
 set cts_hold_margin 10
+set hold_repair_corner ""
 
 # Routing
 set route_max_layer M6

@@ -56,11 +56,25 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
+# Drive each partition's clock pin from a buffer right above it. A leaf buffer 140 um away gave the
+# pin a 260 ps slew and a wire delay that does not scale across corners as the cells do.
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "ecmp_partition"} continue
+    set pin_box [[$inst findITerm core_clk] getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set y [expr {[[$inst getBBox] yMax] + round(($floorplan_halo + 0.5) * $dbu)}]
+    set buffer [insert_buffer -buffer_cell $cts_root_buffer -load_pins [get_pins [$inst getName]/core_clk] \
+        -buffer_name [$inst getName]_clock_buffer -net_name [$inst getName]_clock]
+    [sta::sta_to_db_inst $buffer] setLocation $x $y
+    puts [format "clock: %s clock pin driven from %.2f %.2f" [$inst getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+
 # Cut the delay chains to bring the plain tree, the gated branches and the partition registers together
 balance_clock_branches ss [dict create ecmp_partition $partition_insertion]
 
 # Measure the branches again, outer gates ahead of the gates behind them
-set block [ord::get_db_block]
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 set plain {}

@@ -50,6 +50,11 @@ set cts_setup_margin 5
 set cts_hold_margin 10
 set partition_clock_report build/ecmp_partition/reports/views_ss_clock.txt
 
+# Hold is repaired only in the ECO stage, with the fast corner alone loaded. With both corners in one
+# session, cfg_clk got the slow latency up to its divider at the fast corner too, and the earlier
+# stages put in hold buffers for misses that a one-corner analysis does not have (-174 ps against -1 ps).
+set hold_repair_corner ff
+
 # Routing
 set route_max_layer M7
 set route_adjustments {M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}

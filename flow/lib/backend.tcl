@@ -194,11 +194,41 @@ proc attach_macro_clocks {detached gate_master levels} {
     puts "clock: [llength $detached] macro clock pins back on their gates, [dict size $gates] gates on [dict size $branches] branches of the register tree"
 }
 
-# Mean rising-edge arrival at a list of clock pins at one corner, in ps
+# Move each clock gate to the median of its registers before the tree is built. Placed beside its
+# enable logic, a gate up to 50 um from its registers got leaf buffers next to itself, and those
+# leaf wires broke the clock slew limit once routed.
+proc place_clock_gates_at_registers {min_distance} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            set sink [$term getInst]
+            if {[$term isOutputSignal] || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
+            lassign [$sink getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) < $min_distance * $dbu} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "clock: $moved clock gates moved to the median of their registers"
+}
+
 # Build the tree with the macro clock gates off it, then hang them back on the register tree.
 # Returns the detached gates, for later balancing.
 proc build_clock_tree {} {
     set macro_clocks [detach_gated_macro_clocks]
+    place_clock_gates_at_registers 10.0
     clock_tree_synthesis \
         -root_buf $::cts_root_buffer \
         -buf_list $::cts_buffers \
@@ -211,6 +241,7 @@ proc build_clock_tree {} {
     return $macro_clocks
 }
 
+# Mean rising-edge arrival at a list of clock pins at one corner, in ps
 proc mean_clock_arrival_at {pins corner} {
     set sum 0.0
     set count 0

@@ -27,8 +27,8 @@ proc read_list {path} {
     return $lines
 }
 
-# Read LEF and both corners, plus the views of hardened blocks
-proc load_libraries {{read_lefs 1}} {
+# Read LEF and the corners, both unless told, plus the views of hardened blocks
+proc load_libraries {{read_lefs 1} {corners {ss ff}}} {
     if {$read_lefs} {
         foreach lef [read_list $::kit/lef.list] {
             read_lef $lef
@@ -37,8 +37,9 @@ proc load_libraries {{read_lefs 1}} {
             read_lef $lef
         }
     }
-    define_corners ss ff
-    foreach corner {ss ff} {
+    set ::loaded_corners $corners
+    define_corners {*}$corners
+    foreach corner $corners {
         foreach lib [read_list $::kit/$corner.list] {
             read_liberty -corner $corner $lib
         }
@@ -65,12 +66,14 @@ proc write_stage {name} {
 # Worst slack over both corners, in ps
 proc report_stage_timing {stage} {
     set report $::reports/${stage}_timing.txt
-    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 -corner ss > $report
-    report_checks -path_delay min -group_path_count 5 -digits 1 -corner ff >> $report
+    set slow [lindex $::loaded_corners 0]
+    set fast [lindex $::loaded_corners end]
+    report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 1 -corner $slow > $report
+    report_checks -path_delay min -group_path_count 5 -digits 1 -corner $fast >> $report
     set wns [sta::worst_slack_cmd max]
     set tns [sta::total_negative_slack_cmd max]
     set hold [sta::worst_slack_cmd min]
-    set line [format "%s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage \
+    set line [format "%s (%s): setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $::loaded_corners \
         [sta::time_sta_ui $wns] [sta::time_sta_ui $tns] [sta::time_sta_ui $hold]]
     puts "flow: $line"
     set handle [open $::reports/${stage}_figures.txt w]

@@ -1,10 +1,10 @@
 # Routed database ECO
 
-# Extract the routed layout and annotate both corners. Extraction runs in a session of its own,
+# Extract the routed layout and annotate the loaded corners. Extraction runs in a session of its own,
 # because it drops the router's patches, and the ECO's detailed route would then redo every net.
 proc eco_extract {database spef} {
     exec env DATABASE=$database SPEF=$spef openroad -no_init -exit flow/lib/extract.tcl >@ stdout 2>@ stderr
-    foreach corner {ss ff} {
+    foreach corner $::loaded_corners {
         read_spef -corner $corner $spef
     }
 }
@@ -14,7 +14,7 @@ proc eco_cell_state {inst} {
 }
 
 # Repair slew, capacitance and timing on the extracted layout, then route only what moved or changed
-proc eco_repair_timing {setup_margin hold_margin} {
+proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     set block [ord::get_db_block]
     set before [dict create]
     foreach inst [$block getInsts] {
@@ -23,8 +23,12 @@ proc eco_repair_timing {setup_margin hold_margin} {
 
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    if {"setup" in $checks} {
+        repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+    }
+    if {"hold" in $checks} {
+        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 5
+    }
 
     # Legalize with the unchanged cells locked, so that only new and resized cells move
     set locked {}

@@ -1,0 +1,46 @@
+# Final level loading for the project's timing scripts
+
+# Load one corner, the final netlist of a level with the partition's under each instance at the top,
+# each copy's parasitics and the mode's constraints. Stop on a missing input or unlinked partition.
+proc load_final_level {tag level corner sdc {partition_netlist build/ecmp_partition/6_final.v}} {
+    set netlists [list build/$level/6_final.v]
+    set spefs [list build/$level/6_final.spef]
+    if {$level eq "ecmp_top"} {
+        set netlists [list $partition_netlist build/ecmp_top/6_final.v]
+        lappend spefs build/ecmp_partition/6_final.spef
+    }
+    foreach path [concat $netlists $spefs [list build/kit/$corner.list $sdc]] {
+        if {![file exists $path]} {
+            puts "$tag: FAIL $path is missing"
+            exit 1
+        }
+    }
+
+    # Read the corner's cells and the netlists
+    suppress_msg 1212 1111 1140
+    set handle [open build/kit/$corner.list]
+    foreach lib [split [string trim [read $handle]] "\n"] {
+        read_liberty $lib
+    }
+    close $handle
+    foreach netlist $netlists {
+        read_verilog $netlist
+    }
+    link_design $level
+
+    # Annotate the level, and the partition once for each copy
+    read_spef build/$level/6_final.spef
+    if {$level eq "ecmp_top"} {
+        set partitions [lsort [lmap cell [get_cells u_partition*] {get_full_name $cell}]]
+        if {[llength $partitions] != 4 || [llength [get_cells -quiet u_partition0/*]] == 0} {
+            puts "$tag: FAIL the partitions are not linked to their netlist"
+            exit 1
+        }
+        foreach partition $partitions {
+            read_spef -path $partition build/ecmp_partition/6_final.spef
+        }
+    }
+
+    set ::clock_tree_built 1
+    read_sdc $sdc
+}
