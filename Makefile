@@ -78,7 +78,7 @@ build/$(1)/4_cts.odb: build/$(1)/4_cts.stamp
 	@test -f $$@
 
 build/$(1)/5_1_grt.stamp: build/$(1)/4_cts.odb FORCE
-	@$$(STAMP) $$@ $$< flow/global_route.tcl flow/$(1)/setup.tcl constraints/$(1)/func.sdc $(BACKEND_LIBRARY)
+	@$$(STAMP) $$@ $$< flow/global_route.tcl flow/$(1)/setup.tcl $(wildcard flow/$(1)/route.tcl) constraints/$(1)/func.sdc $(BACKEND_LIBRARY)
 
 build/$(1)/5_1_grt.odb: build/$(1)/5_1_grt.stamp
 	@rm -f $$@

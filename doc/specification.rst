@@ -437,6 +437,13 @@ insertion delay is about 200 ps, and the top's tree balances its own flops to
 it, so the north broadcast and the hit crossing see little skew. The SRAM
 inputs have a hold time of 50 ps, which needs hold buffers at the fast corner.
 
+Each clock gate is placed at the median of its registers before the tree is
+built, so that a gated branch gets its leaf buffers beside its registers. At
+the top, each partition's clock pin is driven by a buffer of its own just north
+of the pin. Hold at the top is repaired on the routed layout with the fast
+corner alone loaded, because with both corners in one session the timer gives
+``cfg_clk`` the slow corner's latency up to its gate at the fast corner too.
+
 IR drop
 ~~~~~~~
 
@@ -446,6 +453,10 @@ The partition gets 0.5% (3.5 mV of 0.7 V), fed at its M6 pins, and the top gets
 array of feed points with a 40 um pitch. Each ``fakeram_256x64`` counts 3 mW
 and each ``fakeregfile_128x64`` 2.5 mW at full rate, on top of what their
 Liberty states.
+
+The partition grid has M1 and M2 rails, M5 straps every 2.7 um and M6 straps
+every 5.4 um, which are its supply pins. The M5 pitch is set by the drop along
+the M2 rails between straps: at 5.4 um the partition's drop was 0.6 %.
 
 .. list-table::
    :header-rows: 1

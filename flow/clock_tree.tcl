@@ -13,6 +13,15 @@ estimate_parasitics -placement
 
 # Build the tree
 source flow/$::level/clock.tcl
+
+# Route the tree with the default rule. With the gates placed among their registers, the tree
+# builder's double spacing on its root nets left about 60 spacing markers beside the rails, which
+# the router did not count in its own run and found on every later check.
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+    }
+}
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 

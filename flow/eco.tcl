@@ -26,10 +26,11 @@ report_stage_timing 5_3_eco_before
 if {[eco_repair_timing $eco_setup_margin $eco_hold_margin $eco_checks]} {
     set_routing_layers -signal M2-$route_max_layer -clock M4-$route_max_layer
 
-    # The router can stop on an untouched pin that it no longer reaches (DRT-1231). Take the wires
-    # off that pin's net and route again, and keep the routed database if that does not help.
-    eco_detailed_route $::reports/5_3_eco_drc.rpt 3
+    eco_detailed_route $::reports/5_3_eco_drc.rpt
     report_route_violations 5_3_eco
+    if {[drt::detailed_route_num_drvs] > 0} {
+        error "5_3_eco: the detailed router left violations"
+    }
 }
 
 check_placement -verbose

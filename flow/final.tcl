@@ -26,7 +26,7 @@ puts "flow: wrote $::build/6_final.odb, .def and .v"
 # Extract and time every corner
 extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
 write_spef $::build/6_final.spef
-foreach corner {ss ff} {
+foreach corner $::loaded_corners {
     read_spef -corner $corner $::build/6_final.spef
 }
 set ::clock_tree_built 1

@@ -20,6 +20,9 @@ route_globally 5_1_grt -congestion_iterations 50 -congestion_report_file $::repo
 # Repair timing on the routed estimate, and route the changed nets again
 estimate_parasitics -global_routing
 global_route -start_incremental
+if {[file exists flow/$::level/route.tcl]} {
+    source flow/$::level/route.tcl
+}
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
 if {$hold_repair_corner eq ""} {

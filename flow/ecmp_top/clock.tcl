@@ -1,7 +1,7 @@
 # ecmp_top clock tree
 
 # Hang a gate that stays late, with its chain cut, on the net of its own clock nearby whose
-# arrival suits both corners best, because the tree's chains scale unlike the gate's own tree
+# arrival suits the given corners best, because the tree's chains scale unlike the gate's own tree
 proc hang_gate_earlier {gate lates reach} {
     lassign [$gate getLocation] gate_x gate_y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -88,7 +88,8 @@ foreach inst [$block getInsts] {
         dict lappend gated $gate [get_pins [$inst getName]/CLK]
     }
 }
-set targets [dict create ss [mean_clock_arrival_at $plain ss] ff [mean_clock_arrival_at $plain ff]]
+# Balance at SS, the one corner that the stages load
+set targets [dict create ss [mean_clock_arrival_at $plain ss]]
 set outer {}
 set inner {}
 foreach name [lsort [dict keys $gated]] {

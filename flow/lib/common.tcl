@@ -7,6 +7,7 @@ set ::platform $::env(PLATFORM_DIR)
 set ::reports $::build/reports
 set ::block_lefs {}
 set ::block_libs {}
+set ::flow_corners {ss ff}
 file mkdir $::reports
 
 set_thread_count 4
@@ -27,8 +28,11 @@ proc read_list {path} {
     return $lines
 }
 
-# Read LEF and the corners, both unless told, plus the views of hardened blocks
-proc load_libraries {{read_lefs 1} {corners {ss ff}}} {
+# Read LEF and the level's corners unless told, plus the views of hardened blocks
+proc load_libraries {{read_lefs 1} {corners ""}} {
+    if {$corners eq ""} {
+        set corners $::flow_corners
+    }
     if {$read_lefs} {
         foreach lef [read_list $::kit/lef.list] {
             read_lef $lef

@@ -69,23 +69,26 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     return $changed
 }
 
-proc eco_detailed_route {drc_report attempts} {
-    for {set attempt 1} {$attempt <= $attempts} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            return
-        }
-        if {![regexp {Pin (\S+)/(\S+) does not have access point} $log -> inst_name pin_name]} break
-        set term [[[ord::get_db_block] findInst $inst_name] findITerm $pin_name]
-        set net [$term getNet]
-        puts "eco: attempt $attempt stopped at $inst_name/$pin_name, wires of [$net getName] taken off"
-        if {[$net getWire] ne "NULL"} {
+# Route the changes. The router can stop on an untouched pin that it no longer reaches (DRT-1231),
+# and taking that net's wires off left 72 spacing markers that no iteration cleared, so the whole
+# layout is then routed again from a new global route.
+proc eco_detailed_route {drc_report} {
+    set failed [catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]
+    if {!$failed && [drt::detailed_route_num_drvs] == 0} {
+        return
+    }
+    if {!$failed} {
+        set message "[drt::detailed_route_num_drvs] violations"
+    }
+    puts "eco: the route of the changes ended with $message, so every net is routed again"
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
-    puts "eco: FAIL detailed route of the changes stopped ($message), the routed database is kept"
-    file copy -force $::build/5_2_route.odb $::build/5_3_eco.odb
-    exit 0
+    foreach {layer adjustment} $::route_adjustments {
+        set_global_routing_layer_adjustment $layer $adjustment
+    }
+    route_globally 5_3_eco -congestion_iterations 50 -verbose
+    detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1
 }
