@@ -34,9 +34,7 @@ report_clock_tree 4_1_cts
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
-if {$hold_repair_corner eq ""} {
-    repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 20
-}
+repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

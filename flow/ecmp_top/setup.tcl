@@ -50,10 +50,10 @@ set cts_setup_margin 5
 set cts_hold_margin 10
 set partition_clock_report build/ecmp_partition/reports/views_ss_clock.txt
 
-# The stages time SS alone, and hold is repaired only in the ECO stage with FF alone. With both
-# corners in one session, cfg_clk got the slow latency up to its divider at FF too: the stages put in
-# hold buffers for misses that one corner does not have (-174 ps against -1 ps), and the tree hung
-# cfg_clk where it came 110 ps after the core_clk registers at SS.
+# The stages time and repair SS alone, and the ECO stage repairs hold at FF alone. With both corners
+# in one session, cfg_clk got the slow latency up to its divider at FF too: the stages put in hold
+# buffers for misses that one corner does not have (-174 ps against -1 ps), and the tree hung cfg_clk
+# where it came 110 ps after the core_clk registers at SS.
 set flow_corners ss
 set hold_repair_corner ff
 
