@@ -194,9 +194,8 @@ proc attach_macro_clocks {detached gate_master levels} {
     puts "clock: [llength $detached] macro clock pins back on their gates, [dict size $gates] gates on [dict size $branches] branches of the register tree"
 }
 
-# Move each clock gate to the median of its registers before the tree is built. Placed beside its
-# enable logic, a gate up to 50 um from its registers got leaf buffers next to itself, and those
-# leaf wires broke the clock slew limit once routed.
+# Move each clock gate to the median of its registers before the tree is built, so that its branch
+# starts among its registers rather than beside its enable logic
 proc place_clock_gates_at_registers {min_distance} {
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set moved 0
@@ -224,6 +223,40 @@ proc place_clock_gates_at_registers {min_distance} {
     puts "clock: $moved clock gates moved to the median of their registers"
 }
 
+# Move each clock buffer that drives registers alone to the median of its registers. For a gated
+# branch of a few dozen registers the tree builder leaves the leaf buffers at its branch points, up
+# to 50 um from their registers, and those leaf wires broke the clock slew limit once routed.
+proc place_leaf_buffers_at_registers {min_distance} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+        set xs {}
+        set ys {}
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} continue
+            set sink [$term getInst]
+            if {![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+                set xs {}
+                break
+            }
+            lassign [$sink getLocation] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        if {![llength $xs]} continue
+        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+        lassign [$inst getLocation] old_x old_y
+        if {abs($x - $old_x) + abs($y - $old_y) < $min_distance * $dbu} continue
+        $inst setLocation $x $y
+        incr moved
+    }
+    puts "clock: $moved leaf buffers moved to the median of their registers"
+}
+
 # Build the tree with the macro clock gates off it, then hang them back on the register tree.
 # Returns the detached gates, for later balancing.
 proc build_clock_tree {} {
@@ -237,6 +270,7 @@ proc build_clock_tree {} {
         -sink_clustering_max_diameter $::cts_cluster_diameter \
         -dont_use_dummy_load \
         -repair_clock_nets
+    place_leaf_buffers_at_registers 10.0
     attach_macro_clocks $macro_clocks ICGx4_ASAP7_75t_R 1
     return $macro_clocks
 }
