@@ -33,3 +33,10 @@ f01_flat_shift_ss,2026-12-20,uncommitted,ecmp_top,flat,4939.7,0.0,-233.6,,,,
 f01_flat_shift_ff,2026-12-20,uncommitted,ecmp_top,flat,4938.9,0.0,-183.1,,,,
 c02_checks_on_bad_inputs,2026-12-20,uncommitted,both,check,,,,,,,
 s03_top_signoff,2026-12-20,uncommitted,ecmp_top,signoff,-13.0,-534.6,-50.2,0,0,58556,18787
+p09_straps_gates_grt,2026-12-21,46ac158,ecmp_partition,5_1_grt,2.1,0.0,7.3,0,,,17227
+p09_straps_gates_final,2026-12-21,46ac158,ecmp_partition,6_final,17.6,0.0,5.5,0,0,7614,17243
+s04_partition_gates_moved,2026-12-21,46ac158,ecmp_partition,signoff,17.7,0.0,5.5,0,0,7614,17243
+p10_leaf_buffers_grt,2026-12-21,c828798,ecmp_partition,5_1_grt,-1.7,-2.6,0.0,0,,,17145
+s04_partition_signoff_pass,2026-12-21,c828798,ecmp_partition,signoff,9.3,0.0,4.8,0,0,7609,17160
+t04_top_both_corners_grt,2026-12-20,b1d43e4,ecmp_top,5_1_grt,-41.6,-1649.7,,0,,,18706
+t04_top_ss_alone_grt,2026-12-21,uncommitted,ecmp_top,5_1_grt,-6.2,-65.5,,0,,,16800
