@@ -42,3 +42,8 @@ foreach inst [$block getInsts] {
     puts [format "clock: %s registers at %.1f ps against the top's mean of %.1f ps at SS, %d delay buffers" \
         $name $registers $top_mean $count]
 }
+
+# Route the new clock nets, so that the repairs read a routed estimate of every net
+global_route -end_incremental
+global_route -start_incremental
+estimate_parasitics -global_routing
