@@ -13,7 +13,10 @@ foreach inst [$block getInsts] {
         lappend top_registers [get_pins [$inst getName]/CLK]
     }
 }
-set delay_master [[ord::get_db] findMaster [lindex $cts_buffers 0]]
+
+# The resizer's buffer insertion legalizes through the detailed placer, which a session must have
+# run once: without it, insert_buffer stopped the stage with SIGFPE
+detailed_placement
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "ecmp_partition"} continue
     set name [$inst getName]
@@ -24,26 +27,11 @@ foreach inst [$block getInsts] {
         set registers [expr {[lindex [dict get [clock_pin_arrival [get_pins $name/core_clk]] ss] 1] + $partition_insertion}]
         if {$top_mean - $registers < 15.0} break
 
-        # Put a buffer ahead of the partition's clock buffer, beside it. The resizer's insert_buffer
-        # crashes here (SIGFPE in its legalization), so the netlist is edited directly.
-        set clock_buffer [[[[$inst findITerm core_clk] getNet] getFirstOutput] getInst]
-        set input [$clock_buffer findITerm A]
-        set feed [$input getNet]
-        set delay [odb::dbInst_create $block $delay_master ${name}_clock_delay_$count]
-        set net [odb::dbNet_create $block ${name}_clock_delay_$count]
-        $net setSigType CLOCK
-        $input disconnect
-        $input connect $net
-        [$delay findITerm A] connect $feed
-        [$delay findITerm Y] connect $net
-        $delay setLocation {*}[$clock_buffer getLocation]
-        $delay setPlacementStatus PLACED
+        set clock_buffer [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins $name/core_clk]] -filter "direction==output"]]
+        insert_buffer -buffer_cell [lindex $cts_buffers 0] -load_pins [get_pins [get_full_name $clock_buffer]/A] \
+            -buffer_name ${name}_clock_delay -net_name ${name}_clock_delay
     }
     puts [format "clock: %s registers at %.1f ps against the top's mean of %.1f ps at SS, %d delay buffers" \
         $name $registers $top_mean $count]
 }
 
-# Route the new clock nets, so that the repairs read a routed estimate of every net
-global_route -end_incremental
-global_route -start_incremental
-estimate_parasitics -global_routing
