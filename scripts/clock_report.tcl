@@ -89,7 +89,7 @@ if {$level eq "ecmp_top"} {
     set own {}
     set inside {}
     foreach pin $all {
-        if {[string match u_partition*/* [get_full_name $pin]]} {
+        if {[string match u_partition?/* [get_full_name $pin]]} {
             lappend inside $pin
         } else {
             lappend own $pin

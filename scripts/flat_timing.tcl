@@ -9,13 +9,13 @@ puts "flat_timing: $mode at $corner"
 
 source scripts/load_level.tcl
 load_final_level flat_timing ecmp_top $corner constraints/ecmp_top/$mode.sdc $partition_netlist
-puts "flat_timing: [llength [get_cells -hierarchical *]] instances, parasitics of the top and [llength [get_cells u_partition*]] partitions"
+puts "flat_timing: [llength [get_cells -hierarchical *]] instances, parasitics of the top and [llength [get_cells u_partition?]] partitions"
 
 # Figures
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set total [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set boundary [get_pins -of_objects [get_cells u_partition*] -filter "direction!=internal"]
+set boundary [get_pins -of_objects [get_cells u_partition?] -filter "direction!=internal"]
 set report $output/${mode}_$corner.txt
 report_checks -path_delay max -group_path_count 3 -digits 1 > $report
 report_checks -path_delay min -group_path_count 3 -digits 1 >> $report

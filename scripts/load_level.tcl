@@ -31,7 +31,7 @@ proc load_final_level {tag level corner sdc {partition_netlist build/ecmp_partit
     # Annotate the level, and the partition once for each copy
     read_spef build/$level/6_final.spef
     if {$level eq "ecmp_top"} {
-        set partitions [lsort [lmap cell [get_cells u_partition*] {get_full_name $cell}]]
+        set partitions [lsort [lmap cell [get_cells u_partition?] {get_full_name $cell}]]
         if {[llength $partitions] != 4 || [llength [get_cells -quiet u_partition0/*]] == 0} {
             puts "$tag: FAIL the partitions are not linked to their netlist"
             exit 1
