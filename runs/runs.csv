@@ -40,3 +40,10 @@ p10_leaf_buffers_grt,2026-12-21,c828798,ecmp_partition,5_1_grt,-1.7,-2.6,0.0,0,,
 s04_partition_signoff_pass,2026-12-21,c828798,ecmp_partition,signoff,9.3,0.0,4.8,0,0,7609,17160
 t04_top_both_corners_grt,2026-12-20,b1d43e4,ecmp_top,5_1_grt,-41.6,-1649.7,,0,,,18706
 t04_top_ss_alone_grt,2026-12-21,uncommitted,ecmp_top,5_1_grt,-6.2,-65.5,,0,,,16800
+t05_top_grt,2026-12-21,9df8362,ecmp_top,5_1_grt,-12.8,-12.8,8.6,0,,,17287
+t05_top_final,2026-12-21,a4441d0,ecmp_top,6_final,-18.2,-121.0,13.4,0,0,58495,17939
+s05_top_signoff,2026-12-21,a4441d0,ecmp_top,signoff,-17.5,-102.8,-1.5,0,,58495,17939
+f02_flat_func_ss,2026-12-21,a4441d0,ecmp_top,flat,-43.3,-528.8,8.5,,,,
+f02_flat_func_ff,2026-12-21,a4441d0,ecmp_top,flat,122.7,0.0,-1.5,,,,
+f02_flat_shift_ss,2026-12-21,a4441d0,ecmp_top,flat,4946.2,0.0,-346.7,,,,
+f02_flat_shift_ff,2026-12-21,a4441d0,ecmp_top,flat,4940.8,0.0,-243.2,,,,

@@ -13,3 +13,16 @@ ecmp_partition,setup_slack_ns,0.009264
 ecmp_partition,synth_cells,13714
 ecmp_partition,timed_endpoints,11328
 ecmp_partition,wire_length_um,148641
+ecmp_top,bench_latency_cycles,8
+ecmp_top,bench_results_per_cycle,1
+ecmp_top,cell_area_um2,2447.31
+ecmp_top,core_area_um2,77157.4
+ecmp_top,die_area_um2,78540.7
+ecmp_top,excepted_endpoints,0
+ecmp_top,exceptions,2
+ecmp_top,hold_slack_ns,-0.001473
+ecmp_top,period_ns,1
+ecmp_top,setup_slack_ns,-0.018172
+ecmp_top,synth_cells,14329
+ecmp_top,timed_endpoints,12204
+ecmp_top,wire_length_um,224212

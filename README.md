@@ -10,37 +10,41 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top routed: four partitions in a row, the quality SRAMs in the west column](doc/images/ecmp_top_routed.png)
 
-The design is **not signed off**. Both levels are routed to GDS and have had
-one full sign-off run each. The partition fails only on static IR drop and
-clock slew at TT; the top fails on setup (-13.0 ps), hold, slew, and on power
-and IR, which did not run (runs/s03_top_signoff.rst). Every miss is in
-`signoff/pending`.
+The design is **not signed off**. The partition passes its full sign-off run
+(SIGNOFF PASS, from `make signoff` in a clean checkout and again with
+`--record`). The top is routed to GDS on the partition's routed views and fails
+its sign-off on setup at SS by up to 18.2 ps at the partition crossings, hold
+at FF by 1.5 ps, data and clock slew in the quality engine and port skew by
+1.2 ps; its power and IR checks stop on a locked limit (see below). Every miss
+is in `signoff/pending`, with its figure and cause.
 
 ## Targets and results
 
-Figures are from commit `0e29f07` unless the run says otherwise. Timing at
-placement is at SS with 5 % OCV and 30 ps setup uncertainty, with ideal clocks.
+Sign-off figures are from the runs recorded in `runs/` (record titles in the
+last column). The partition was built from commit `c828798`, the top from
+commit `a4441d0`, both on the frozen RTL of `b1d43e4`.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Run record |
 |---|---|---|---|
-| Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 12 bench runs | sign-off `bench`, commit `4b49529` |
+| Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all 12 bench runs | sign-off `bench` |
 | Throughput | 1 result per cycle per pipe | 1.0000 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
-| `core_clk` setup, partition | 1.0 GHz at SS | +19.0 ps, routed, sign-off `slack` with extracted parasitics and 5 % OCV | runs/s02_partition_signoff.rst, commit `5a1873d` |
-| Hold, partition | at FF, 8 ps uncertainty | +2.9 ps, routed, sign-off `slack` | runs/s02_partition_signoff.rst |
-| `core_clk` setup, top | 1.0 GHz at SS | -13.0 ps, routed, sign-off `slack` (open) | runs/s03_top_signoff.rst |
-| Hold, top | at FF, 8 ps uncertainty | -11.9 ps func FF, -50.2 ps shift SS (open) | runs/s03_top_signoff.rst |
+| `core_clk` setup, partition | 1.0 GHz at SS | +9.3 ps, routed, extracted, 5 % OCV | *Partition sign-off with the leaf buffers at their registers* |
+| Hold, partition | at FF, 8 ps uncertainty | +4.8 ps | same |
+| `core_clk` setup, top | 1.0 GHz at SS | -17.5 ps (`result_ready` into the partition pins), -18.2 ps on output `hit_ready[3]` (open) | *Top sign-off on the one-corner flow* |
+| Hold, top | at FF, 8 ps uncertainty | -1.5 ps on 3 endpoints (open); shift mode passes at SS and TT | same |
+| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | see the record; func SS setup -43.3 ps, hold +8.5 ps | *Flat timing on the one-corner flow* |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
 | Macros per partition | 10 after the rebank | 6 `fakeram_256x64`, 4 `fakeregfile_128x64` | `make check-netlist` |
-| SLVT share | at most 32 % of cells at each level | 0 % at both levels | `make check-vt` |
-| Partition outline | about 1:1.1, 54 % starting utilization | 102.6 x 127.4 um core (1:1.24), 53.9 % | runs/p02_partition_outline.rst |
-| Top outline | about 3.5:1, channels at most 12 um | 484.9 x 164.2 um die (2.95:1), 10.5 um channels | runs/t01_top_placement.rst |
-| Static IR drop, partition | 0.5 % | 0.597 % on VDD, fed at its M6 pins (open, in `signoff/pending`) | runs/s02_partition_signoff.rst |
-| Static IR drop, top | 2.5 % | did not run: the locked limits' regfile power adder has no regfile at the top | runs/s03_top_signoff.rst |
-| Clock slew at TT, partition | 60 ps | 71.9 ps on 12 of 2,286 clock pins (open, in `signoff/pending`) | runs/s02_partition_signoff.rst |
-| Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | runs/s02_partition_signoff.rst |
-| Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized) | runs/s01_first_synthesis.rst |
-| Line and branch coverage | 90 % | passed at both levels | sign-off `coverage`, commit `06faf4c` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 at both levels; 18 of 20 (top) and 14 of 20 (partition) in control logic | runs/b02_mutants.rst |
+| SLVT share | at most 32 % of cells at each level | 0.1 % (partition), 1.1 % (top), routed | flow reports |
+| Partition outline | about 1:1.1, 54 % starting utilization | 102.6 x 127.4 um core (1:1.24), 53.9 % | *Partition outline from the macro stack* |
+| Top outline | about 3.5:1, channels at most 12 um | 484.9 x 164.2 um die (2.95:1), 10.5 um channels | *Top placement and the quality engine update path* |
+| Static IR drop, partition | 0.5 % | 0.265 % on VDD, fed at its M6 pins | *Partition sign-off with the leaf buffers at their registers* |
+| Static IR drop, top | 2.5 % | did not run: the locked limits' regfile power adder has no regfile at the top | *Top sign-off on the one-corner flow* |
+| Clock slew at TT | 60 ps | 24.4 ps (partition); 180.1 ps on 8 quality engine pins at the top (open) | both sign-off records |
+| Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | *Partition sign-off with the leaf buffers at their registers* |
+| Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized); 17,160 and 17,939 placed with tree, repair and tie cells | *First synthesis and the number of candidates* |
+| Line and branch coverage | 90 % | 100 % and 100 % | sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 at both levels; 18 of 20 (top) and 14 of 20 (partition) in control logic | *Mutant survivors and the directed tests that catch them* |
 
 The outlines differ from the plan because the partition synthesized smaller
 than estimated. The partition's height is set by the flowlet regfiles over the
@@ -49,32 +53,43 @@ two member pairs (about 126 um), and its width by the 54 % utilization.
 ## Status
 
 Closed: the specification and interface, the reference model, the full RTL of
-both levels, the self-checking testbench (12 runs, all passing, 27 of 30 mutants caught at both levels), the
-constraints of both modes at both levels, synthesis, floorplans and placement
-of both levels, the four-state reset simulation and the netlist and Vt checks.
-The partition is scan-stitched, clock-tree built, routed with no violations,
-streamed to GDS (`doc/images/ecmp_partition_routed.png`), and its full
-sign-off run passes every check but two (runs/s02_partition_signoff.rst).
+both levels, the self-checking testbench (12 runs, all passing), the
+constraints of both modes at both levels, and the partition: scan-stitched,
+clock-tree built, routed, streamed to GDS and signed off
+(`doc/images/ecmp_partition_routed.png`). The scan shift simulation passes on
+both final netlists (4 chains in the partition, 20 at the top), and so does
+the floorplan check of both final layouts.
 
-Open, and listed in `signoff/pending` where the sign-off judges them:
+Open, each in `signoff/pending` where the sign-off judges it:
 
-- the partition's static IR drop (0.597 % of 0.5 %) and its clock slew at TT
-  (71.9 of 60 ps on 12 pins), in `signoff/pending`;
-- the top's sign-off misses (runs/s03_top_signoff.rst, runs/t03_top_to_gds.rst):
-  setup -13.0 ps at SS on hit inputs into the partition pins, hold -11.9 ps at
-  FF and -50.2 ps in shift mode, a 1.49 ns slew on the tie-low net, clock slew
-  114 ps at TT; power and IR stop because the locked limits give the top a
-  regfile power adder while the regfiles sit only inside the partitions;
-- flat timing of the top with the four partitions fails (setup -11.2 ps at SS,
-  hold -20.5 ps at FF, -233.6 ps in shift at SS; runs/f01_flat_timing.rst);
-- the scan shift simulation passes on the final netlists (4 chains in the
-  partition, 20 at the top), and the clock report and floorplan check pass on
-  both final layouts; each was seen to fail on a bad input (runs/c02, runs/p07);
-- `make signoff` has not yet been run end to end from a clean checkout;
+- the top's setup at the partition crossings: three hold buffers on each
+  `result_ready` input, which FF needs for the partition's hold arc, cost
+  90 ps at SS, and `u_partition3` launches `hit_ready` late;
+- the quality engine's sample registers: clock slew of 180 ps at TT and 1.2 ps
+  over the port skew limit, and 17 data pins over the slew limit at SS;
+- hold at FF on three AXI4-Lite data paths, by 1.5 ps;
+- the top's power and IR checks stop, because the locked limits give the top a
+  `fakeregfile_128x64` power adder while the regfiles sit only inside the
+  partitions (the adder belongs to the partition's limits, whose power the top
+  takes as its own run's);
+- flat timing of the top with the four partitions fails: setup -43.3 ps at
+  func SS on `result_ready[3]` into `u_partition3`, hold -1.5 ps at func FF,
+  and hold -346.7 ps (SS) and -243.2 ps (FF) in shift mode between `cfg_clk`
+  and `core_clk` registers of the top, whose cause was not found (run record
+  *Flat timing on the one-corner flow*).
+
+The clock report passes at both levels: at SS the partitions' registers sit
+8 ps after the top's own (570.0 against 562.0 ps), and at FF 7 ps after.
+
+`make signoff` ran from a clean checkout of commit `e03d071`, with three
+later commits pulled in before the stages that read them (run record *make
+signoff from a clean checkout*). It rebuilt both levels to GDS with the same
+figures as the working checkout at every stage; its partition run gave SIGNOFF
+PASS and its top run SIGNOFF FAIL on the items above.
 
 The RTL is frozen at commit `b1d43e4`. A later RTL change needs a reason from
 a report, a review or a failing test, and is recorded in `runs/`. The rebank of
-the member table is summarized in `doc/rebank_note.rst`.
+the member table is summarized in the rebank note (`doc/`).
 
 The bench cannot test `CANDIDATES` values other than 4, because it may not
 override the design's parameters. Values 2 and 3 were only exercised by unit
@@ -96,6 +111,8 @@ not contain. `build/` holds every result and is not committed.
 | `make check-reset` | four-state Icarus simulation of the top through both resets |
 | `make check-netlist LEVEL=...`, `make check-vt LEVEL=...` | the withdrawn shape, macro count and SLVT share of a netlist |
 | `signoff run signoff/ecmp_top.toml --only bench --out build/signoff/bench` | the testbench under the sign-off |
+| `make gds-ecmp_partition views`, `make gds-ecmp_top` | each level to GDS, and the partition's views for the top |
+| `make signoff` | every level from synthesis to GDS, both sign-off runs and the project checks on the final layouts; hours, outside CI |
 
 The test command is `make test`. It runs the model and script tests under
 pytest, the sign-off's lock, design, bench and mutant checks at both levels,
@@ -114,6 +131,10 @@ missing reset.
 | `make check-reset` | four-state simulation of `ecmp_top` through both resets, the flowlet clear and the quality state clear | a control output or `scan_out` is X or Z after reset has acted, a result carries unknown bits, or the simulator is missing or the compile fails |
 | `make check-netlist` | a netlist and the library lists under `build/kit` | any file names `fakeram_256x128`, or the macro count is not 10 in the partition or 6 in the top |
 | `make check-vt` | a netlist | SLVT cells are above 32 % of the standard cells (fill, tap, decap and macros left out) |
+| `make check-scan` | a scan shift simulation (Verilator) through every chain of both final netlists | a chain does not shift its pattern out, a chain is missing, or the netlist does not compile |
+| `make check-flat-timing` | the top with four partitions (final netlists and SPEF of both levels), both modes, SS and FF | setup or hold is negative, an input is missing or the partitions are not linked |
+| `make check-clocks` | insertion and skew of all registers and of the port registers at each level, SS and FF | port registers sit more than 50 ps from the mean, or at the top the partitions' registers more than 50 ps from the top's |
+| `make check-layout` | utilization, channels, pin sides, macro orientation and chains on both final layouts | any floorplan or scan target is missed |
 
 The four-state simulation uses its own models of the clock gate and the
 256x64 SRAM from `tests/four_state`, because the kit's models do not load in
