@@ -40,8 +40,9 @@ The ``structure`` and ``record`` failures are pending rows that no longer fail
 (the constant AXI response bits are listed under ``[[allow]]``, and this run
 recorded the top's figures); both rows are removed. ``levels`` failed because
 the partition's GDS had been streamed again, unchanged in content, after its
-own sign-off run, for the final stage's net renaming; the partition's run was
-repeated on the new GDS (see below).
+own sign-off run, for the final stage's net renaming. The partition's run on
+the new GDS gave SIGNOFF PASS (28 checks), and the top's ``levels`` and
+``structure`` checks then passed in a run of their own (``--only``).
 
 Against the first top run, the hit inputs now pass: the two hold buffers on
 each came from the two-corner sessions. Shift-mode hold passes at SS and TT
