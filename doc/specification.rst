@@ -438,11 +438,15 @@ it, so the north broadcast and the hit crossing see little skew. The SRAM
 inputs have a hold time of 50 ps, which needs hold buffers at the fast corner.
 
 Each clock gate is placed at the median of its registers before the tree is
-built, so that a gated branch gets its leaf buffers beside its registers. At
-the top, each partition's clock pin is driven by a buffer of its own just north
-of the pin. Hold at the top is repaired on the routed layout with the fast
-corner alone loaded, because with both corners in one session the timer gives
-``cfg_clk`` the slow corner's latency up to its gate at the fast corner too.
+built, and each leaf buffer at the median of its registers after it, so that
+no leaf wire runs far. The tree is routed with the default rule. At the top,
+each partition's clock pin is driven by a buffer of its own just north of the
+pin, and on the routed estimate each partition's clock is delayed until its
+registers come level with the mean of the top's registers, which the port
+budgets count from. The top's stages time SS alone, and hold is repaired a
+second time on the routed layout with FF alone, because with both corners in
+one session the timer gives ``cfg_clk`` the slow corner's latency up to its
+gate at the fast corner too.
 
 IR drop
 ~~~~~~~

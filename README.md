@@ -42,7 +42,7 @@ commit `a4441d0`, both on the frozen RTL of `b1d43e4`.
 | Static IR drop, top | 2.5 % | did not run: the locked limits' regfile power adder has no regfile at the top | *Top sign-off on the one-corner flow* |
 | Clock slew at TT | 60 ps | 24.4 ps (partition); 180.1 ps on 8 quality engine pins at the top (open) | both sign-off records |
 | Power, partition | workload at TT | 38.3 mW, 33.0 mW of it in the macros; the SRAM figures rest on the kit's typical-only Liberty and are estimates | *Partition sign-off with the leaf buffers at their registers* |
-| Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition, 13,729 at the top (synthesized); 17,160 and 17,939 placed with tree, repair and tie cells | *First synthesis and the number of candidates* |
+| Cells | about 21,000 per partition, 10,000 at the top | 13,714 per partition and 14,329 at the top as synthesized (sign-off `size`); 17,160 and 17,939 placed with tree, repair and tie cells | both sign-off records |
 | Line and branch coverage | 90 % | 100 % and 100 % | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 27 of 30 at both levels; 18 of 20 (top) and 14 of 20 (partition) in control logic | *Mutant survivors and the directed tests that catch them* |
 
