@@ -41,4 +41,21 @@ checkout's, with the pending rows of that commit:
 ``structure``, ``levels`` and two ``slack`` items failed only on pending rows
 that no longer fail, which were removed after this run.
 
-CHECKS
+The project's checks then ran on the clean build's final layouts, with the
+same results as in the working checkout:
+
+.. code-block:: text
+
+   scan_shift: PASS ecmp_partition, 4 chains
+   scan_shift: PASS ecmp_top, 20 chains
+   flat_timing: func ss: setup WNS -43.3 ps, TNS -528.8 ps, hold WNS 8.5 ps
+   flat_timing: func ff: setup WNS 122.7 ps, TNS 0.0 ps, hold WNS -1.5 ps
+   flat_timing: shift ss: setup WNS 4946.2 ps, TNS 0.0 ps, hold WNS -346.7 ps
+   flat_timing: shift ff: setup WNS 4940.8 ps, TNS 0.0 ps, hold WNS -243.2 ps
+   clock_report: PASS ecmp_partition ss, ff; PASS ecmp_top ss, ff
+   check_floorplan: PASS ecmp_partition, 0 failures; PASS ecmp_top, 0 failures
+   real 103m35.720s
+
+``make signoff`` exited non-zero, as it must while the top's sign-off and flat
+timing fail. It took 104 minutes on 4 to 8 threads, beside other runs on the
+same machine.
