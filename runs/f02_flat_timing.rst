@@ -7,7 +7,9 @@ SS and FF, one corner a session. Before it ran, the script stopped on every
 corner with "the partitions are not linked": the top now holds cells named
 ``u_partition0_clock_buffer`` and ``u_partition3_clock_delay``, so the pattern
 ``u_partition*`` found 11 cells. Both timing scripts now match
-``u_partition?``.
+``u_partition?``. Their loading is shared in ``scripts/load_level.tcl``, and
+with ``PARTITION_NETLIST`` pointing at a file that does not exist the flat
+timing script stopped with ``flat_timing: FAIL /tmp/nonexistent.v is missing``.
 
 .. code-block:: text
 
