@@ -194,31 +194,49 @@ proc attach_macro_clocks {detached gate_master levels} {
     puts "clock: [llength $detached] macro clock pins back on their gates, [dict size $gates] gates on [dict size $branches] branches of the register tree"
 }
 
+# Move a cell to the median of the registers on its output net, when that lies min_distance um or
+# more away. With every_load set, a net that drives anything besides registers leaves the cell in
+# place. Returns 1 when the cell moved.
+proc move_to_register_median {inst net min_distance every_load} {
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set sink [$term getInst]
+        if {![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
+            if {$every_load} {
+                return 0
+            }
+            continue
+        }
+        lassign [$sink getLocation] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    if {![llength $xs]} {
+        return 0
+    }
+    set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    lassign [$inst getLocation] old_x old_y
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    if {abs($x - $old_x) + abs($y - $old_y) < $min_distance * $dbu} {
+        return 0
+    }
+    $inst setLocation $x $y
+    return 1
+}
+
 # Move each clock gate to the median of its registers before the tree is built, so that its branch
 # starts among its registers rather than beside its enable logic
 proc place_clock_gates_at_registers {min_distance} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm GCLK] getNet]
-        if {$net eq "NULL"} continue
-        set xs {}
-        set ys {}
-        foreach term [$net getITerms] {
-            set sink [$term getInst]
-            if {[$term isOutputSignal] || ![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} continue
-            lassign [$sink getLocation] x y
-            lappend xs $x
-            lappend ys $y
+        if {$net ne "NULL"} {
+            incr moved [move_to_register_median $inst $net $min_distance 0]
         }
-        if {![llength $xs]} continue
-        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-        lassign [$inst getLocation] old_x old_y
-        if {abs($x - $old_x) + abs($y - $old_y) < $min_distance * $dbu} continue
-        $inst setLocation $x $y
-        incr moved
     }
     puts "clock: $moved clock gates moved to the median of their registers"
 }
@@ -227,32 +245,13 @@ proc place_clock_gates_at_registers {min_distance} {
 # branch of a few dozen registers the tree builder leaves the leaf buffers at its branch points, up
 # to 50 um from their registers, and those leaf wires broke the clock slew limit once routed.
 proc place_leaf_buffers_at_registers {min_distance} {
-    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set moved 0
     foreach inst [[ord::get_db_block] getInsts] {
         if {![string match BUF* [[$inst getMaster] getName]]} continue
         set net [[$inst findITerm Y] getNet]
-        if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-        set xs {}
-        set ys {}
-        foreach term [$net getITerms] {
-            if {[$term isOutputSignal]} continue
-            set sink [$term getInst]
-            if {![regexp {^(SDF|DFF)} [[$sink getMaster] getName]]} {
-                set xs {}
-                break
-            }
-            lassign [$sink getLocation] x y
-            lappend xs $x
-            lappend ys $y
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            incr moved [move_to_register_median $inst $net $min_distance 1]
         }
-        if {![llength $xs]} continue
-        set x [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
-        set y [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
-        lassign [$inst getLocation] old_x old_y
-        if {abs($x - $old_x) + abs($y - $old_y) < $min_distance * $dbu} continue
-        $inst setLocation $x $y
-        incr moved
     }
     puts "clock: $moved leaf buffers moved to the median of their registers"
 }
