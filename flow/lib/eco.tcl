@@ -129,18 +129,42 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     return $changed
 }
 
-# Route the changes. The router can stop on an untouched pin that it no longer reaches (DRT-1231),
-# and taking that net's wires off left 72 spacing markers that no iteration cleared, so the whole
-# layout is then routed again from a new global route.
+# Route the changes, and return the pins that the router found no access point for (DRT-1231) or
+# "violations" when it ended with markers. The router can stop on a pin of an untouched net.
 proc eco_detailed_route {drc_report} {
-    set failed [catch {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1} message]
-    if {!$failed && [drt::detailed_route_num_drvs] == 0} {
-        return
+    set failed [catch {tee -variable log {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1}} message]
+    set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
+    if {$failed && [llength $pins] == 0} {
+        error "eco: detailed route failed with $message"
     }
-    if {!$failed} {
-        set message "[drt::detailed_route_num_drvs] violations"
+    if {$failed} {
+        return [lsort -unique $pins]
     }
-    puts "eco: the route of the changes ended with $message, so every net is routed again"
+    if {[drt::detailed_route_num_drvs] > 0} {
+        return violations
+    }
+    return {}
+}
+
+# Take the wires off the nets on the given pins, as named in the router's log
+proc eco_clear_pin_nets {pins} {
+    set block [ord::get_db_block]
+    foreach pin $pins {
+        set divider [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$divider - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: no instance for pin $pin"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$divider + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        puts "eco: wires of [$net getName] taken off for $pin"
+    }
+}
+
+# Take every signal wire off and route the whole layout from a new global route
+proc eco_route_all {stage drc_report} {
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
@@ -149,6 +173,6 @@ proc eco_detailed_route {drc_report} {
     foreach {layer adjustment} $::route_adjustments {
         set_global_routing_layer_adjustment $layer $adjustment
     }
-    route_globally 5_3_eco -congestion_iterations 50 -verbose
+    route_globally $stage -congestion_iterations 50 -verbose
     detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1
 }
