@@ -454,6 +454,7 @@ proc block_register_insertion {report} {
 # Delay or advance each hardened block's clock pin by whole buffers, until its registers (the pin's
 # arrival plus the block's own insertion) sit within early and late of the mean of the level's own
 # registers, which the port budgets count from. The buffers go in front of the pin's own clock buffer.
+# With no estimate given, the session's parasitics (an extraction) stay as they are.
 proc balance_block_clock_pins {master insertion corner early late delay_cell estimate} {
     set block [ord::get_db_block]
     set registers {}
@@ -462,7 +463,9 @@ proc balance_block_clock_pins {master insertion corner early late delay_cell est
             lappend registers [get_pins [$inst getName]/CLK]
         }
     }
-    estimate_parasitics $estimate
+    if {$estimate ne ""} {
+        estimate_parasitics $estimate
+    }
     sta::worst_slack_cmd max
     set mean [mean_clock_arrival_at $registers $corner]
     foreach inst [$block getInsts] {
@@ -492,7 +495,9 @@ proc balance_block_clock_pins {master insertion corner early late delay_cell est
             } else {
                 break
             }
-            estimate_parasitics $estimate
+            if {$estimate ne ""} {
+                estimate_parasitics $estimate
+            }
             sta::worst_slack_cmd max
         }
         puts [format "clock: %s registers %+.1f ps from the mean of %.1f ps at %s, %d delay buffers added, %d removed" \

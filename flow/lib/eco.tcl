@@ -75,6 +75,30 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
         dict set before [$inst getName] [eco_cell_state $inst]
     }
 
+    # Balance the partitions' clock pins again on the extraction. On the routed estimate u_partition3
+    # sat 1.9 ps before the mean, and routed its registers came 46 ps after it, which cost three
+    # hold buffers on result_ready[3] and 25.7 ps of flat setup. This runs before the incremental
+    # route starts, because the global router stops (GRT-0703) when the resizer merges the nets
+    # around a removed buffer, and the nets into the partitions' clock buffers are routed again.
+    set rewired {}
+    if {"clock" in $checks && [info exists ::partition_clock_report]} {
+        set clock_buffers {}
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq "ecmp_partition"} {
+                set clock_buffer [[[[$inst findITerm core_clk] getNet] getFirstOutput] getInst]
+                dict set clock_buffers [$clock_buffer getName] [[[$clock_buffer findITerm A] getNet] getName]
+            }
+        }
+        balance_block_clock_pins ecmp_partition [block_register_insertion $::partition_clock_report] \
+            [lindex $::loaded_corners 0] $::partition_clock_early $::partition_clock_late $::partition_clock_delay_cell ""
+        dict for {name input} $clock_buffers {
+            set net [[[$block findInst $name] findITerm A] getNet]
+            if {[$net getName] ne $input} {
+                lappend rewired $net
+            }
+        }
+    }
+
     global_route -start_incremental
     if {"clock" in $checks} {
         eco_balance_register_leaves [lindex $::loaded_corners 0] $::eco_leaf_window $::eco_leaf_delay_cell $::eco_leaf_excluded_gates
@@ -118,15 +142,24 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
             }
         }
     }
+
+    # Reconnect a pin of each net that changed before the incremental route began, so that the
+    # global router routes it again
+    foreach net $rewired {
+        dict set touched [$net getName] $net
+        set term [lindex [$net getITerms] 0]
+        $term disconnect
+        $term connect $net
+    }
     dict for {name net} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+    puts "eco: $changed cells new, moved or resized, [llength $rewired] partition clock nets rewired, [dict size $touched] nets to route again"
     global_route -end_incremental
-    return $changed
+    return [expr {$changed + [llength $rewired]}]
 }
 
 # Route the changes, and return the pins that the router found no access point for (DRT-1231) or
