@@ -451,11 +451,22 @@ proc block_register_insertion {report} {
     return $insertion
 }
 
+proc block_register_count {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    if {![regexp {registers: (\d+) pins} $text -> count]} {
+        error "no register count in $report"
+    }
+    return $count
+}
+
 # Delay or advance each hardened block's clock pin by whole buffers, until its registers (the pin's
 # arrival plus the block's own insertion) sit within early and late of the mean of the level's own
 # registers, which the port budgets count from. The buffers go in front of the pin's own clock buffer.
-# With no estimate given, the session's parasitics (an extraction) stay as they are.
-proc balance_block_clock_pins {master insertion corner early late delay_cell estimate} {
+# With no estimate given, the session's parasitics (an extraction) stay as they are. Given the
+# number of a block's own registers, the mean counts those of every block too.
+proc balance_block_clock_pins {master insertion corner early late delay_cell estimate {block_registers 0}} {
     set block [ord::get_db_block]
     set registers {}
     foreach inst [$block getInsts] {
@@ -468,6 +479,18 @@ proc balance_block_clock_pins {master insertion corner early late delay_cell est
     }
     sta::worst_slack_cmd max
     set mean [mean_clock_arrival_at $registers $corner]
+    if {$block_registers > 0} {
+        set sum [expr {$mean * [llength $registers]}]
+        set count [llength $registers]
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] ne $master} continue
+            set arrival [lindex [dict get [clock_pin_arrival [get_pins [$inst getName]/core_clk]] $corner] 1]
+            set sum [expr {$sum + $block_registers * ($arrival + $insertion)}]
+            incr count $block_registers
+        }
+        puts [format "clock: mean of %.1f ps at %s over the level's registers, %.1f ps with those of its blocks" $mean $corner [expr {$sum / $count}]]
+        set mean [expr {$sum / $count}]
+    }
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne $master} continue
         set name [$inst getName]

@@ -77,9 +77,13 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
 
     # Balance the partitions' clock pins again on the extraction. On the routed estimate u_partition3
     # sat 1.9 ps before the mean, and routed its registers came 46 ps after it, which cost three
-    # hold buffers on result_ready[3] and 25.7 ps of flat setup. This runs before the incremental
-    # route starts, because the global router stops (GRT-0703) when the resizer merges the nets
-    # around a removed buffer, and the nets into the partitions' clock buffers are routed again.
+    # hold buffers on result_ready[3] and 25.7 ps of flat setup. The mean counts the partitions'
+    # registers too, as the port budgets of flat timing do: balanced to the top's registers alone,
+    # u_partition3 ended 12 ps before the other partitions' mean and missed flat setup on hit
+    # inputs by 2.1 ps.
+    # This runs before the incremental route starts, because the global router stops (GRT-0703)
+    # when the resizer merges the nets around a removed buffer, and the nets into the partitions'
+    # clock buffers are routed again.
     set rewired {}
     if {"clock" in $checks && [info exists ::partition_clock_report]} {
         set clock_buffers {}
@@ -90,7 +94,8 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
             }
         }
         balance_block_clock_pins ecmp_partition [block_register_insertion $::partition_clock_report] \
-            [lindex $::loaded_corners 0] $::partition_clock_early $::partition_clock_late $::partition_clock_delay_cell ""
+            [lindex $::loaded_corners 0] $::partition_clock_early $::partition_clock_late $::partition_clock_delay_cell "" \
+            [block_register_count $::partition_clock_report]
         dict for {name input} $clock_buffers {
             set net [[[$block findInst $name] findITerm A] getNet]
             if {[$net getName] ne $input} {
