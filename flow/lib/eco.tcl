@@ -170,7 +170,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
 # Route the changes, and return the pins that the router found no access point for (DRT-1231) or
 # "violations" when it ended with markers. The router can stop on a pin of an untouched net.
 proc eco_detailed_route {drc_report} {
-    set failed [catch {tee -variable log {detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1}} message]
+    set failed [catch {tee -variable log [list detailed_route -droute_end_iter 64 -output_drc $drc_report -verbose 1]} message]
     set pins [lmap {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {set pin}]
     if {$failed && [llength $pins] == 0} {
         error "eco: detailed route failed with $message"
