@@ -89,3 +89,38 @@ The partition's scripts differ between the two commits only in the ECO's
 placement estimate (commit ``a5b9d75``), and the two partitions came out
 within 1 ps of setup and 5 ps of hold of each other. No clean-checkout run of
 the current commit has finished.
+
+Runs of the ECO route and partition clock changes
+-------------------------------------------------
+
+Three more runs started from clean checkouts, each in a folder of its own
+with an empty ``HOME``, beside runs of the working build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Commit
+     - Reached
+     - How it ended
+   * - ``73b38cc``
+     - partition SIGNOFF PASS (29 passed, setup +1.2 ps, hold +7.4 ps,
+       17,360 cells); top through its five ECO passes and final stage (setup
+       -0.5 ps on the flow's own extraction)
+     - stopped in the top's sign-off after 2 h 20 min, when its checkout was
+       removed by the set-up of the next run in the same folder
+   * - ``a89761c``
+     - partition final stage (setup +6.8 ps, hold +9.9 ps); top ECO pass 4
+       (setup -24.3 ps before the pass)
+     - the kernel's out-of-memory killer ended the pass's detailed route,
+       with three other flows on the machine (47 GB)
+   * - ``368ef5a``
+     - partition final stage (setup +8.6 ps, hold +7.3 ps); top global route (setup +5.1 ps, hold +8.0 ps,
+       no overflow), then the top's ECO
+     - still running when this record was written
+
+The partition's sign-off figures of ``73b38cc`` are within the record's
+tolerances of those in ``runs/signoff.csv``. In ``a89761c``'s top the ECO's
+first pass found three partitions 18 to 46 ps after the top's registers
+(``u_partition3`` 5.5 ps before them), where its global route step had put
+them between -9.9 and +18.6 ps. Only ``u_partition3`` had delay buffers to
+take out.

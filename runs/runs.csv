@@ -79,3 +79,15 @@ t06_top_grt_reference,2026-12-21,d3af557,ecmp_top,5_1_grt,-4.4,-7.3,7.2,0,,2518.
 t06_top_eco_drt1231,2026-12-21,d3af557,ecmp_top,5_3_eco,-37.8,-1166.6,-14.6,0,671,,
 f05_flat_func_ss_w3,2026-12-21,bf2b1d0,ecmp_top,flat,2.2,0.0,-0.0,,,,
 f05_flat_func_ff_w3,2026-12-21,bf2b1d0,ecmp_top,flat,141.0,0.0,-18.4,,,,
+t07_top_signoff_w6,2026-12-21,73b38cc,ecmp_top,signoff,18.5,0.0,18.4,0,0,2707.3,21199
+f06_flat_func_ss_w6,2026-12-21,73b38cc,ecmp_top,flat,-25.7,-120.0,24.2,,,,
+f06_flat_func_ff_w6,2026-12-21,73b38cc,ecmp_top,flat,138.5,0.0,10.0,,,,
+t07_top_signoff_w7,2026-12-21,a89761c,ecmp_top,signoff,16.5,0.0,18.6,0,0,2697.0,21064
+f06_flat_func_ss_w7,2026-12-21,a89761c,ecmp_top,flat,-2.1,-4.1,24.2,,,,
+f06_flat_func_ff_w7,2026-12-21,a89761c,ecmp_top,flat,144.4,0.0,6.9,,,,
+m02_clean_73b38cc_partition,2026-12-21,73b38cc,ecmp_partition,signoff,1.2,0.0,7.4,0,0,2291.1,17360
+m02_clean_73b38cc_top,2026-12-21,73b38cc,ecmp_top,6_final,-0.5,-0.7,25.8,0,0,,
+m03_clean_a89761c_partition,2026-12-21,a89761c,ecmp_partition,6_final,6.8,0.0,9.9,0,0,2291.1,17360
+m03_clean_a89761c_top,2026-12-21,a89761c,ecmp_top,5_3_eco,-24.3,-1777.7,17.1,0,,,
+t07_top_eco_w8,2026-12-21,368ef5a,ecmp_top,5_3_eco,147.0,0.0,-30.5,0,,,
+m04_clean_368ef5a_partition,2026-12-21,368ef5a,ecmp_partition,6_final,8.6,0.0,7.3,0,0,,
