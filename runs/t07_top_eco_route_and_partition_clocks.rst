@@ -202,6 +202,6 @@ Figures
      - 21,064 / 2,697 um2
 
 Shift mode passes flat timing in w6 and w7, and scan shift, the clock report
-and the layout check pass on both. ``make handoff`` was not run on these
-layouts. The w7 layout is the working build's final layout and the one shown
+and the layout check pass on both. ``make handoff`` wrote all 22 views from the w7
+layout and the partition of ``b8b58c4``. The w7 layout is the working build's final layout and the one shown
 in the README.

@@ -95,8 +95,8 @@ Open:
 - the ECO's estimate of where the partitions' registers sit (clock pin plus
   the views' insertion) and the clock report of the final layout differ by
   about 25 ps at SS, unexplained;
-- `make handoff` ran on the layouts of the previous round in the working build
-  (22 views), not on the current ones and not from a clean checkout.
+- `make handoff` ran on the working build's final layouts (top run w7) and
+  wrote all 22 views, but not yet from a clean checkout.
 
 The RTL was frozen at commit `b1d43e4`. One change followed, with its reason
 from flat timing and a review: commit `d8b9693` writes every push of the
