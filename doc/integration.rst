@@ -13,12 +13,13 @@ to place, connect, clock, feed and time the block.
 The layout figures in these notes are those of the partition signed off at
 commit ``b8b58c4``, on its database rebuilt from the routed stage (run record
 *Partition outline at 1:1.1 with the regfiles as a column pair*), and of the
-top built on that partition with the scripts of commit ``2237740`` in the
-working build (run record *Top: partition pin slew, port registers, M8/M9 grid
-and routed leaves*). Both levels pass their sign-off on these layouts. Flat
-timing of the top with its four partitions still misses hold at FF on one
-path, and neither level has yet been signed off from a clean checkout, so the
-top's figures below can still change.
+top built on that partition in the working build, to detailed route with the
+scripts of commits ``3c539f8`` and ``d3af557`` and through its ECO with those
+of commit ``a89761c`` (run w7 of the record *Top: ECO route in a new session,
+and the partitions' clock pins on the extraction*). Both levels pass their
+sign-off on these layouts. Flat timing of the top with its four partitions
+still misses setup at SS by 2.1 ps on two paths, and the top has not yet been
+signed off from a clean checkout, so the top's figures below can still change.
 
 Instantiation
 -------------
@@ -134,8 +135,8 @@ Outline and pins
 ----------------
 
 The figures below are read from the final databases of the partition of
-commit ``b8b58c4`` and the top built with the scripts of commit ``2237740``,
-named at the beginning of these notes.
+commit ``b8b58c4`` and the top of run w7, named at the beginning of these
+notes.
 
 .. list-table::
    :header-rows: 1
@@ -272,9 +273,11 @@ If you time ``shift`` with OpenSTA or OpenROAD, do the same.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of ``make check-clocks`` was run on the final layouts above,
-from the ``core_clk`` pin to the clock pins of the registers, one corner a
-session, with the port driven as in the SDC.
+The clock report of ``make check-clocks`` was run on the final layouts (the
+top of run w7 in the record *Top: ECO route in a new session, and the
+partitions' clock pins on the extraction*), from the ``core_clk`` pin to the
+clock pins of the registers, one corner a session, with the port driven as in
+the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -286,49 +289,49 @@ session, with the port driven as in the SDC.
      - Skew (ps)
    * - SS
      - all 11,533
-     - 399.3 to 546.5
-     - 454.3
-     - 147.1
+     - 398.8 to 517.4
+     - 437.6
+     - 118.6
    * - SS
      - the top's own 2,349
-     - 399.3 to 484.2
-     - 448.8
-     - 84.9
+     - 398.8 to 479.3
+     - 444.8
+     - 80.5
    * - SS
      - the partitions' 9,184
-     - 421.9 to 546.5
-     - 455.7
-     - 124.6
+     - 400.9 to 517.4
+     - 435.7
+     - 116.5
    * - SS
      - 742 port registers
-     - 421.9 to 486.7
-     - 457.4
-     - 64.8
+     - 400.9 to 478.1
+     - 442.7
+     - 77.2
    * - FF
      - all 11,533
-     - 261.3 to 336.4
-     - 288.0
-     - 75.1
+     - 254.1 to 325.1
+     - 277.8
+     - 71.0
    * - FF
      - the top's own 2,349
-     - 262.0 to 328.8
-     - 297.6
-     - 66.7
+     - 262.0 to 325.1
+     - 295.7
+     - 63.1
    * - FF
      - the partitions' 9,184
-     - 261.3 to 336.4
-     - 285.6
-     - 75.1
+     - 254.1 to 318.1
+     - 273.2
+     - 64.0
    * - FF
      - 742 port registers
-     - 261.4 to 326.9
-     - 291.2
-     - 65.6
+     - 254.1 to 322.8
+     - 282.1
+     - 68.6
 
-The top's sign-off run puts its ``core_clk`` port registers within 36.0 ps of
-their mean at SS (``core_reset_n_reg``, which samples ``core_rst_n``, is the farthest),
-32.1 ps at TT and 29.5 ps at FF, and its ``cfg_clk`` port registers within
-5.1 ps, with 34.6 ps of clock slew at TT. The ``cfg_phase`` register is
+The top's sign-off run puts its ``core_clk`` port registers within 34.8 ps of
+their mean at SS (``core_reset_n_reg``, which samples ``core_rst_n``, is the
+farthest), 30.3 ps at TT and 27.4 ps at FF, and its ``cfg_clk`` port registers
+within 5.8 ps, with 34.7 ps of clock slew at TT. The ``cfg_phase`` register is
 delayed at its clock pin to the port registers' mean.
 
 The partition alone, from its own clock pin with the port driver of its SDC,
@@ -345,9 +348,9 @@ rising edge of 171.5 ps (minimum) to 272.0 ps (maximum) at SS, 131.3 to
 
 The port budgets count from the mean register (next section), so balance your
 own registers to the block's registers, that is, to the ``core_clk`` pin plus
-the mean that the top's SDC counts from. For ``core_clk`` that is 447.7 ps at
-SS, 351.1 ps at TT and 297.4 ps at FF, and for ``cfg_clk`` 467.5, 359.5 and
-299.9 ps (the port registers' means in the top's sign-off run).
+the mean that the top's SDC counts from. For ``core_clk`` that is 443.3 ps at
+SS, 348.2 ps at TT and 295.3 ps at FF, and for ``cfg_clk`` 468.7, 360.9 and
+301.2 ps (the port registers' means in the top's sign-off run).
 
 Port budgets
 ------------
@@ -608,13 +611,13 @@ their drops add. The figures are static drop.
      - 2.5 % (17.5 mV)
      - 1.50 % (10.5 mV) on VDD at ``u_partition3``, 1.79 % (12.6 mV) on VSS
        at ``u_partition0``
-     - the top's sign-off run, scripts of commit ``2237740``
+     - the top's sign-off run of run w7 (ECO of commit ``a89761c``)
 
 The partition draws 38.5 mW on the workload at TT, 33.0 mW of it in the
 macros (its sign-off run of commit ``b8b58c4``). The macro figure rests on
 the kit's typical-only SRAM Liberty and on adders of 3 mW for each
 ``fakeram_256x64`` and 2.5 mW for each ``fakeregfile_128x64``, and is an
-estimate. The top draws 166.2 mW on the same workload (its sign-off run on
+estimate. The top draws 166.1 mW on the same workload (its sign-off run on
 the layout of these notes), 160.8 mW of it in its macros, where each partition counts
 with the 38.48 mW of its own run.
 

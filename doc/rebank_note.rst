@@ -59,13 +59,13 @@ contention. Every run of the testbench prints the worst latency that it saw.
      - 12 at each level
      - 8 cycles
      - the partition's sign-off run (``b8b58c4``) and the top's on the
-       working build with the ECO of ``2237740``
+       working build with the ECO of ``a89761c``
    * - Final netlist of the top, sign-off ``gatesim``
      - 48
      - 8 cycles
      - the top's sign-off run on the working build with the ECO of
-       ``2237740`` (run record *Top: partition pin slew, port registers,
-       M8/M9 grid and routed leaves*)
+       ``a89761c`` (run w7 of the record *Top: ECO route in a new session,
+       and the partitions' clock pins on the extraction*)
    * - Final netlist of the partition, sign-off ``gatesim``
      - 48
      - 8 cycles
