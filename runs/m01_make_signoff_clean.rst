@@ -114,9 +114,8 @@ with an empty ``HOME``, beside runs of the working build:
      - the kernel's out-of-memory killer ended the pass's detailed route,
        with three other flows on the machine (47 GB)
    * - ``368ef5a``
-     - partition final stage (setup +8.6 ps, hold +7.3 ps); top global route (setup +5.1 ps, hold +8.0 ps,
-       no overflow), then the top's ECO
-     - still running when this record was written
+     - the end: SIGNOFF PASS at both levels and every project check passed
+     - see below
 
 The partition's sign-off figures of ``73b38cc`` are within the record's
 tolerances of those in ``runs/signoff.csv``. In ``a89761c``'s top the ECO's
@@ -124,3 +123,66 @@ first pass found three partitions 18 to 46 ps after the top's registers
 (``u_partition3`` 5.5 ps before them), where its global route step had put
 them between -9.9 and +18.6 ps. Only ``u_partition3`` had delay buffers to
 take out.
+
+The signed-off run
+------------------
+
+The run of commit ``368ef5a`` started at 21:31 from a clean checkout in a
+folder of its own, with an empty ``HOME``, and ended at 23:38 (2 h 7 min)
+with exit status 0. Nothing was pulled into it. Its partition reached GDS at
+21:55, its top at 23:13 (five ECO passes), and the two sign-off runs and the
+project checks took the last 25 minutes, beside other runs on the machine. Twice an ECO route
+stopped on DRT-1231 and routed clean in a new session (the partition's
+``s6_band[0]_reg/SE`` and the top's ``u_quality_engine.u_depth.band[465]_reg/SE``).
+The first top ECO pass balanced the partitions to the mean of all registers::
+
+   clock: mean of 457.5 ps at ss over the level's registers, 481.2 ps with those of its blocks
+   clock: u_partition0 registers +11.0 ps from the mean of 481.2 ps at ss, 0 delay buffers added, 0 removed
+   clock: u_partition1 registers +1.2 ps from the mean of 481.2 ps at ss, 0 delay buffers added, 0 removed
+   clock: u_partition2 registers -10.1 ps from the mean of 481.2 ps at ss, 0 delay buffers added, 0 removed
+   clock: u_partition3 registers +4.0 ps from the mean of 481.2 ps at ss, 0 delay buffers added, 1 removed
+
+The FF hold pass left SS setup at -50.3 ps (three hold buffers on
+``load_sample_valid``), the SS setup pass at -29.8 ps, and the last pass
+closed it to +17.0 ps on the flow's own extraction. The tool's lines::
+
+   SIGNOFF PASS ecmp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan_shift: PASS ecmp_partition, 4 chains
+   scan_shift: PASS ecmp_top, 20 chains
+   flat_timing: func ss: setup WNS 3.6 ps, TNS 0.0 ps, hold WNS 21.7 ps, across partition edges setup 3.6 ps, hold 21.7 ps
+   flat_timing: func ff: setup WNS 132.3 ps, TNS 0.0 ps, hold WNS 3.9 ps, across partition edges setup 132.3 ps, hold 5.9 ps
+   flat_timing: shift ss: setup WNS 4745.2 ps, TNS 0.0 ps, hold WNS 21.7 ps, across partition edges setup 7505.3 ps, hold 21.7 ps
+   flat_timing: shift ff: setup WNS 4838.4 ps, TNS 0.0 ps, hold WNS 3.9 ps, across partition edges setup 7686.1 ps, hold 5.9 ps
+   clock_report: PASS ecmp_top ss, within 50.0 ps
+   check_floorplan: PASS ecmp_top, 0 failures
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ecmp_partition``
+     - ``ecmp_top``
+   * - Setup at SS / hold (worst corner)
+     - +8.3 / +7.3 ps
+     - +17.0 / +18.4 ps
+   * - Port skew / clock slew at TT
+     - 24.6 / 42.0 ps
+     - 34.4 / 36.0 ps
+   * - IR drop VDD / VSS
+     - 0.322 / 0.210 %
+     - 1.50 / 1.79 %
+   * - Power (estimate, workload at TT)
+     - 38.5 mW
+     - 166.2 mW
+   * - Placed cells / cell area
+     - 17,336 / 2,289.4 um2
+     - 21,359 / 2,715.5 um2
+
+Every figure of both runs is within the tolerances of ``runs/signoff.csv``
+(the ``record`` check passed at both levels). The clock report of the top puts
+the partitions' registers 4.4 ps after the top's own at SS (464.7 against
+460.3 ps) and 20.2 ps before them at FF (295.2 against 315.4 ps). Flat
+timing passed with little margin (+3.6 ps of setup at SS, +3.9 ps of hold at
+FF). ``make handoff`` and the release run (``--release``) were not run on this
+build.

@@ -91,3 +91,7 @@ m03_clean_a89761c_partition,2026-12-21,a89761c,ecmp_partition,6_final,6.8,0.0,9.
 m03_clean_a89761c_top,2026-12-21,a89761c,ecmp_top,5_3_eco,-24.3,-1777.7,17.1,0,,,
 t07_top_eco_w8,2026-12-21,368ef5a,ecmp_top,5_3_eco,147.0,0.0,-30.5,0,,,
 m04_clean_368ef5a_partition,2026-12-21,368ef5a,ecmp_partition,6_final,8.6,0.0,7.3,0,0,,
+m04_clean_368ef5a_partition_signoff,2026-12-21,368ef5a,ecmp_partition,signoff,8.3,0.0,7.3,0,0,2289.4,17336
+m04_clean_368ef5a_top_signoff,2026-12-21,368ef5a,ecmp_top,signoff,17.0,0.0,18.4,0,0,2715.5,21359
+m04_clean_368ef5a_flat_func_ss,2026-12-21,368ef5a,ecmp_top,flat,3.6,0.0,21.7,,,,
+m04_clean_368ef5a_flat_func_ff,2026-12-21,368ef5a,ecmp_top,flat,132.3,0.0,3.9,,,,

@@ -10,45 +10,40 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top routed: four partitions in a row, the quality engine and its SRAMs in the west column](doc/images/ecmp_top_routed.png)
 
-The design is **not signed off**. The partition passes its full sign-off run
-(SIGNOFF PASS), also in a clean-checkout run of commit `73b38cc`. The top
-passes its own sign-off (SIGNOFF PASS) on the working build, routed to GDS on
-the partition's routed views by the committed scripts. Flat timing of the top
-with its four partitions still misses setup at SS by 2.1 ps on two hit inputs
-into `u_partition3`, and no `make signoff` from one clean checkout has yet
-reached the end of the top. Every miss is in `signoff/pending`, with its
-figure and cause.
+The design is **signed off** at commit `368ef5a`: one `make signoff` from a
+clean checkout of that commit, with an empty `HOME`, rebuilt both levels from
+RTL to GDS, ECOs included, and gave SIGNOFF PASS for `ecmp_partition` (29
+passed) and `ecmp_top` (30 passed). The project checks that it runs passed on
+the same layouts: flat timing of the top with its four partitions in both
+modes at SS and FF, scan shift through every chain, the clock report and the
+floorplan check. Release 1.0 is not declared yet (see Status).
 
 ## Targets and results
 
-Figures are from the runs recorded in `runs/` (record titles in the last
-column). The partition was built from commit `b8b58c4`. The top was built on it
-in the working build, from floorplan to detailed route by the scripts of
-commits `3c539f8` and `d3af557` and through its ECO by those of commit
-`a89761c` (run w7 of record *Top: ECO route in a new session, and the
-partitions' clock pins on the extraction*). Both are on the RTL of commit
-`d8b9693`.
+Figures are from the clean-checkout run of commit `368ef5a` (record *make
+signoff from a clean checkout*, last section), unless the last column names
+another run. Both levels are on the RTL of commit `d8b9693`.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
 | Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all bench runs, RTL and gate level | sign-off `bench`, `gatesim` |
 | Throughput | 1 result per cycle per pipe | 1.0 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
-| `core_clk` setup, partition | 1.0 GHz at SS | +8.9 ps, routed, extracted, 5 % OCV | *Partition outline at 1:1.1 with the regfiles as a column pair* |
-| Hold, partition | at FF, 8 ps uncertainty | +10.0 ps | same |
-| `core_clk` setup, top | 1.0 GHz at SS | +16.5 ps | *Top: ECO route in a new session, and the partitions' clock pins on the extraction* (w7) |
-| Hold, top | at FF, 8 ps uncertainty | +18.6 ps | same (w7) |
-| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | setup -2.1 ps at SS in func mode on two hit inputs of `u_partition3` (open); hold +24.2 ps at SS and +6.9 ps at FF; shift mode passes | same (w7) |
+| `core_clk` setup, partition | 1.0 GHz at SS | +8.3 ps, routed, extracted, 5 % OCV | partition sign-off |
+| Hold, partition | at FF, 8 ps uncertainty | +7.3 ps | partition sign-off |
+| `core_clk` setup, top | 1.0 GHz at SS | +17.0 ps | top sign-off |
+| Hold, top | at FF, 8 ps uncertainty | +18.4 ps | top sign-off |
+| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | func: setup +3.6 ps at SS, hold +21.7 ps at SS and +3.9 ps at FF; shift: hold +21.7 ps at SS and +3.9 ps at FF | `make check-flat-timing` |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
 | Macros | 10 per partition, 42 in all | 6 `fakeram_256x64` and 4 `fakeregfile_128x64` per partition, 2 `fakeram_256x64` at the top | `make check-netlist` |
-| SLVT share | at most 32 % of cells at each level | 0.2 % (partition), 1.7 % (top, w7), routed | `make check-layout` |
+| SLVT share | at most 32 % of cells at each level | 0.3 % (partition), 1.8 % (top), routed | `make check-layout` |
 | Partition outline | about 1:1.1, 54 % starting utilization, at most 13,800 um2 | 111.24 x 123.12 um die (1:1.11), 13,696 um2, 54 % | *Partition outline at 1:1.1 with the regfiles as a column pair* |
 | Top outline | about 3.5:1, channels at most 12 um, at most 79,000 um2 | 529.20 x 149.04 um die (3.55:1), 78,872 um2, 9.72 um channels | *Top outline from the die area goal, with fences by data flow* |
-| Static IR drop, partition | 0.5 % | 0.351 % on VDD, 0.209 % on VSS, fed at its M6 pins | *Partition outline at 1:1.1 ...* |
-| Static IR drop, top | 2.5 % | 1.50 % on VDD, 1.79 % on VSS, fed from 16 um bump pads on 40 um arrays | same (w7) |
-| Clock slew at TT | 60 ps | 48.0 ps (partition), 34.7 ps (top, w7) | both sign-off records |
-| Port skew | 50 ps | 24 ps (partition), 34.8 ps (top, w7) | both sign-off records |
-| Power | workload at TT | 38.5 mW per partition, 166.1 mW in all at the top (w7); the SRAM figures rest on the kit's typical-only Liberty and are estimates | both sign-off records |
-| Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,476 as placed with tree, repair and tie cells (17,353 a partition, 21,064 at the top, w7); 69,915 as synthesized; 42 macros | flow reports, top sign-off `placement` |
+| Static IR drop, partition | 0.5 % | 0.322 % on VDD, 0.210 % on VSS, fed at its M6 pins | partition sign-off |
+| Static IR drop, top | 2.5 % | 1.50 % on VDD, 1.79 % on VSS, fed from 16 um bump pads on 40 um arrays | top sign-off |
+| Clock slew at TT | 60 ps | 42.0 ps (partition), 36.0 ps (top) | both sign-off runs |
+| Port skew | 50 ps | 24.6 ps (partition), 34.4 ps (top) | both sign-off runs |
+| Power | workload at TT | 38.5 mW per partition, 166.2 mW in all at the top; the SRAM figures rest on the kit's typical-only Liberty and are estimates | both sign-off runs |
+| Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,703 as placed with tree, repair and tie cells (17,336 a partition, 21,359 at the top); 69,915 as synthesized; 42 macros | flow reports of the same run |
 | Line and branch coverage | 90 % | 100 % and 100 % (partition), 99.4 % and 99.6 % (top) | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 (partition), 26 of 30 (top, at its bar); 14 of 20 (partition, at its bar) and 18 of 20 (top) in control logic | sign-off `mutants` |
 
@@ -60,43 +55,40 @@ column crowds the quality engine's routing (see the top's record).
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels, the self-checking testbench (all runs passing), the constraints
-of both modes at both levels, the partition (scan-stitched, clock-tree built,
-routed, streamed to GDS and signed off on its 1:1.1 outline, also from a clean
-checkout), and the top's own sign-off on the working build, with setup, hold,
-slew, port skew, clock slew and IR drop within their limits. The project
-checks pass on the final layouts except flat timing: scan shift through every
-chain (4 in the partition, 20 at the top), the clock report, and the floorplan
-check of both layouts, aspect ratios included.
+of both modes at both levels, and both levels' layouts, signed off from one
+clean checkout of commit `368ef5a` together with the project checks that
+`make signoff` runs (scan shift through 4 and 20 chains, flat timing, the
+clock report, and the floorplan check with both aspect ratios). The checks of
+`make test` (four-state reset, netlist, Vt, candidate counts) pass in CI on
+the later commits `13c8b08` and `1cf3d47`, whose flow and RTL are those of
+`368ef5a` apart from the ECO's marker report path (commit `d3b31af`).
 
 Open:
 
-- flat timing misses setup at SS by 2.1 ps (func mode) on two hit inputs into
-  the hit registers of `u_partition3`, which sat about 12 ps before the other
-  partitions once the ECO had balanced the partitions to the top's own
-  registers. Commit `368ef5a` balances them to the mean of all registers,
-  as flat timing counts. Its effect is not measured yet: its working-build
-  run stopped in the ECO (below), and its clean-checkout run had not finished
-  when this was written (in `signoff/pending`);
-- `make signoff` from one clean checkout. The run of commit `73b38cc` passed
-  the partition's sign-off and built the top to GDS, and was stopped in the
-  top's sign-off when its checkout was removed by the set-up of the next run.
-  The run of commit `a89761c` was stopped in the top's last ECO pass, when the
-  kernel's out-of-memory killer ended its router beside three other runs (record
-  *make signoff from a clean checkout*);
-- the ECO's route can stop on a pin without access (DRT-1231) on the scan
-  enable net of the quality engine's band registers; the pass then routes again
-  in a new session, which costs about five minutes a pass. The cause was not
-  found. While the new session routes, the pass's own session keeps its memory
-  (about 8 to 12 GB at the top). When that session fails too, the fallback
-  routes every net from a new global route, which leaves the pass's repairs
-  timed on old wires: in the working-build run of `368ef5a` the next FF pass
-  then found hold at -30.5 ps, added 543 hold buffers and could not legalize
-  one of them in the quality engine's rows (DPL-0036);
+- release 1.0. The release run (`signoff run --release` at each level) and a
+  second clean-checkout `make signoff` of the release commit have not been
+  run; the signed-off run above took 2 h 7 min on this machine beside other
+  work;
+- the integration notes and the rebank note give the clock, IR and latency
+  figures of the working build's run w7 (record *Top: ECO route in a new
+  session, and the partitions' clock pins on the extraction*), not yet those
+  of the signed-off run; `make handoff` ran on the w7 layouts (22 views), not
+  from a clean checkout;
+- the ECO's route can stop on a pin without access (DRT-1231) at scan enable
+  pins of band registers, in the quality engine and in the partition (twice in
+  the signed-off run); the pass then routes again in a new session, which costs about
+  five minutes a pass. The cause was not found. While the new session routes,
+  the pass's own session keeps its memory (about 8 to 12 GB at the top). When
+  that session fails too, the fallback routes every net from a new global
+  route, which leaves the pass's repairs timed on old wires: in a working-build
+  run of `368ef5a` the next FF pass then found hold at -30.5 ps, added 543
+  hold buffers and could not legalize one of them in the quality engine's rows
+  (DPL-0036);
 - the ECO's estimate of where the partitions' registers sit (clock pin plus
   the views' insertion) and the clock report of the final layout differ by
   about 25 ps at SS, unexplained;
-- `make handoff` ran on the working build's final layouts (top run w7) and
-  wrote all 22 views, but not yet from a clean checkout.
+- flat timing passes with little margin: +3.6 ps of setup at SS (`hit_hash_b`
+  into `u_partition2`) and +3.9 ps of hold at FF.
 
 The RTL was frozen at commit `b1d43e4`. One change followed, with its reason
 from flat timing and a review: commit `d8b9693` writes every push of the
