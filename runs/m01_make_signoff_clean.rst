@@ -184,5 +184,16 @@ Every figure of both runs is within the tolerances of ``runs/signoff.csv``
 the partitions' registers 4.4 ps after the top's own at SS (464.7 against
 460.3 ps) and 20.2 ps before them at FF (295.2 against 315.4 ps). Flat
 timing passed with little margin (+3.6 ps of setup at SS, +3.9 ps of hold at
-FF). ``make handoff`` and the release run (``--release``) were not run on this
-build.
+FF). ``make handoff`` was not run on this build.
+
+Afterwards the checkout was moved to commit ``be34013`` (records only, and an
+empty pending list), and ``signoff run NAME.toml --release`` was run on the
+same build at each level, each into its own folder::
+
+   SIGNOFF PASS ecmp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The build's flow scripts are those of ``368ef5a``, and ``be34013`` differs
+from them only in the ECO's marker report path (commit ``d3b31af``). A second
+clean-checkout ``make signoff`` of the release commit, which release 1.0 also
+needs, was not run.

@@ -95,3 +95,5 @@ m04_clean_368ef5a_partition_signoff,2026-12-21,368ef5a,ecmp_partition,signoff,8.
 m04_clean_368ef5a_top_signoff,2026-12-21,368ef5a,ecmp_top,signoff,17.0,0.0,18.4,0,0,2715.5,21359
 m04_clean_368ef5a_flat_func_ss,2026-12-21,368ef5a,ecmp_top,flat,3.6,0.0,21.7,,,,
 m04_clean_368ef5a_flat_func_ff,2026-12-21,368ef5a,ecmp_top,flat,132.3,0.0,3.9,,,,
+m04_release_be34013_partition,2026-12-22,be34013,ecmp_partition,signoff,8.3,0.0,7.3,0,0,2289.4,17336
+m04_release_be34013_top,2026-12-22,be34013,ecmp_top,signoff,17.0,0.0,18.4,0,0,2715.5,21359

@@ -65,10 +65,12 @@ the later commits `13c8b08` and `1cf3d47`, whose flow and RTL are those of
 
 Open:
 
-- release 1.0. The release run (`signoff run --release` at each level) and a
-  second clean-checkout `make signoff` of the release commit have not been
-  run; the signed-off run above took 2 h 7 min on this machine beside other
-  work;
+- release 1.0. `signoff run --release` passed at both levels on the
+  signed-off build, with the checkout at commit `be34013` (record *make
+  signoff from a clean checkout*). The second clean-checkout `make signoff`
+  of the release commit, which must match this table before release 1.0 is
+  declared, has not been run; the signed-off run took 2 h 7 min on this
+  machine beside other work;
 - the integration notes and the rebank note give the clock, IR and latency
   figures of the working build's run w7 (record *Top: ECO route in a new
   session, and the partitions' clock pins on the extraction*), not yet those
