@@ -10,133 +10,19 @@ the egress sample buses and the clock controller. The ports, registers and
 behaviour are given in Eppingen-ECMP interface. These notes cover what you need
 to place, connect, clock, feed and time the block.
 
-The layout figures in these notes are those of the partition signed off at
-commit ``b8b58c4``, on its database rebuilt from the routed stage (run record
-*Partition outline at 1:1.1 with the regfiles as a column pair*), and of the
-top built on that partition in the working build, to detailed route with the
-scripts of commits ``3c539f8`` and ``d3af557`` and through its ECO with those
-of commit ``a89761c`` (run w7 of the record *Top: ECO route in a new session,
-and the partitions' clock pins on the extraction*). Both levels pass their
-sign-off on these layouts. Flat timing of the top with its four partitions
-still misses setup at SS by 2.1 ps on two paths, and the top has not yet been
-signed off from a clean checkout, so the top's figures below can still change.
-
-Instantiation
--------------
-
-The top has no parameters to override. The four pipes are packed into vectors
-with pipe 0 in the low bits, as given in Eppingen-ECMP interface, Top ports.
-
-.. code-block:: systemverilog
-
-   ecmp_top u_ecmp (
-     .core_clk          (core_clk),
-     .core_rst_n        (ecmp_core_rst_n),
-     .cfg_rst_n         (ecmp_cfg_rst_n),
-     .cfg_phase         (cfg_phase),
-     .scan_en           (scan_en),
-     .scan_in           (ecmp_scan_in),
-     .scan_out          (ecmp_scan_out),
-     .hit_valid         (lookup_hit_valid),
-     .hit_ready         (lookup_hit_ready),
-     .hit_group         (lookup_hit_group),
-     .hit_acl_override  (lookup_hit_acl_override),
-     .hit_acl_group     (lookup_hit_acl_group),
-     .hit_hash_a        (lookup_hit_hash_a),
-     .hit_hash_b        (lookup_hit_hash_b),
-     .hit_length        (lookup_hit_length),
-     .result_valid      (nexthop_valid),
-     .result_ready      (nexthop_ready),
-     .result_next_hop   (nexthop_index),
-     .result_port       (nexthop_port),
-     .result_length     (nexthop_length),
-     .axi_awvalid       (ecmp_axi_awvalid),
-     .axi_awready       (ecmp_axi_awready),
-     .axi_awaddr        (ecmp_axi_awaddr),
-     .axi_wvalid        (ecmp_axi_wvalid),
-     .axi_wready        (ecmp_axi_wready),
-     .axi_wdata         (ecmp_axi_wdata),
-     .axi_wstrb         (ecmp_axi_wstrb),
-     .axi_bvalid        (ecmp_axi_bvalid),
-     .axi_bready        (ecmp_axi_bready),
-     .axi_bresp         (ecmp_axi_bresp),
-     .axi_arvalid       (ecmp_axi_arvalid),
-     .axi_arready       (ecmp_axi_arready),
-     .axi_araddr        (ecmp_axi_araddr),
-     .axi_rvalid        (ecmp_axi_rvalid),
-     .axi_rready        (ecmp_axi_rready),
-     .axi_rdata         (ecmp_axi_rdata),
-     .axi_rresp         (ecmp_axi_rresp),
-     .load_sample_valid (load_sample_valid),
-     .load_sample_port  (load_sample_port),
-     .load_sample_value (load_sample_value),
-     .depth_sample_valid(depth_sample_valid),
-     .depth_sample_port (depth_sample_port),
-     .depth_sample_value(depth_sample_value)
-   );
-
-Hand-off views
---------------
-
-``make handoff`` builds the views of each level into its own folder,
-``build/handoff/ecmp_top/`` and ``build/handoff/ecmp_partition/``, and then
-stops if any of the 22 views is missing or empty.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Contents
-   * - GDS
-     - final layout, for chip assembly
-   * - LEF
-     - abstract, for chip floorplanning and routing
-   * - Liberty
-     - timing model at the SS, TT and FF corners
-   * - Netlist
-     - gate-level Verilog with the scan chains, without fill, tap and decap
-       cells. Its header states the database that it was written from and
-       how many cells of each left-out master there were.
-   * - SPEF
-     - one file for each corner, each a copy of the level's one final
-       extraction
-   * - SDC
-     - the constraints that the level was closed with, one file for each
-       mode, ``func`` and ``shift``
-
-The SDCs count every port delay from the mean clock arrival at the level's
-registers (see Port budgets). They take that reference from
-``/opt/signoff/sdc.tcl``, which they source, so you need that script to read
-them. Its ``at_mean_arrival`` gives ``-clock`` alone before the tree is built,
-and adds a ``-reference_pin`` at each corner once ``clock_tree_built`` is set.
-In your own session, read the netlist, the Liberty views and the SPEF, set
-``clock_tree_built`` to 1 and then read the SDC, as the flow does. If you
-change a load afterwards, read the SPEF again.
-
-To rebuild a view, run ``make handoff`` again in a checkout. The partition's
-LEF and Liberty are the views that the top was built on, and the top's layout
-is built on the partition's routed views, so the top must be rebuilt whenever
-the partition changes. ``make handoff`` was run on the layouts of these notes
-in the working build (commit ``0f13930``) and wrote all 22 views in 2 minutes
-13 seconds. It has not been run from a clean checkout.
-
-The kit's ``fakeram_256x64`` and ``fakeregfile_128x64`` have a typical Liberty
-view only (0.7 V, 25 C), which the flow uses at every corner. Timing at SS and
-FF through the memories is therefore an estimate. The kit also has a single set
-of extraction rules, so the corners differ in their cells and not in their
-wires. The sign-off runs found the same wire capacitance at every corner
-(42.46 pF in the top, 22.95 pF in the partition).
-
-In the top's netlist, the four partitions are instances of ``ecmp_partition``,
-whose gates are in the partition's own netlist. The scan chains exist only in
-the netlists, because the RTL ties ``scan_out`` to zero.
+The layout figures in these notes are those of the build that was signed off:
+one ``make signoff`` from a clean checkout of commit ``368ef5a``, which gave
+SIGNOFF PASS at both levels and passed flat timing (run record *make signoff
+from a clean checkout*), unless a figure names another run.
 
 Outline and pins
 ----------------
 
 The figures below are read from the final databases of the partition of
-commit ``b8b58c4`` and the top of run w7, named at the beginning of these
-notes.
+commit ``b8b58c4`` and the top of run w7 (record *Top: ECO route in a new
+session, and the partitions' clock pins on the extraction*). The outlines and
+pins are the same in the signed-off build, which was made by the same
+floorplan scripts.
 
 .. list-table::
    :header-rows: 1
@@ -273,11 +159,9 @@ If you time ``shift`` with OpenSTA or OpenROAD, do the same.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of ``make check-clocks`` was run on the final layouts (the
-top of run w7 in the record *Top: ECO route in a new session, and the
-partitions' clock pins on the extraction*), from the ``core_clk`` pin to the
-clock pins of the registers, one corner a session, with the port driven as in
-the SDC.
+The clock report of ``make check-clocks`` was run on the signed-off layouts,
+from the ``core_clk`` pin to the clock pins of the registers, one corner a
+session, with the port driven as in the SDC.
 
 .. list-table::
    :header-rows: 1
@@ -289,68 +173,66 @@ the SDC.
      - Skew (ps)
    * - SS
      - all 11,533
-     - 398.8 to 517.4
-     - 437.6
-     - 118.6
+     - 404.2 to 545.3
+     - 463.8
+     - 141.2
    * - SS
      - the top's own 2,349
-     - 398.8 to 479.3
-     - 444.8
-     - 80.5
+     - 404.2 to 500.3
+     - 460.3
+     - 96.2
    * - SS
      - the partitions' 9,184
-     - 400.9 to 517.4
-     - 435.7
-     - 116.5
+     - 432.4 to 545.3
+     - 464.7
+     - 112.9
    * - SS
      - 742 port registers
-     - 400.9 to 478.1
-     - 442.7
-     - 77.2
+     - 425.6 to 493.5
+     - 463.9
+     - 67.9
    * - FF
      - all 11,533
-     - 254.1 to 325.1
-     - 277.8
-     - 71.0
+     - 271.6 to 343.6
+     - 299.3
+     - 72.0
    * - FF
      - the top's own 2,349
-     - 262.0 to 325.1
-     - 295.7
-     - 63.1
+     - 271.6 to 343.6
+     - 315.4
+     - 72.0
    * - FF
      - the partitions' 9,184
-     - 254.1 to 318.1
-     - 273.2
-     - 64.0
+     - 272.2 to 342.2
+     - 295.2
+     - 70.1
    * - FF
      - 742 port registers
-     - 254.1 to 322.8
-     - 282.1
-     - 68.6
+     - 272.4 to 340.4
+     - 299.6
+     - 68.0
 
-The top's sign-off run puts its ``core_clk`` port registers within 34.8 ps of
-their mean at SS (``core_reset_n_reg``, which samples ``core_rst_n``, is the
-farthest), 30.3 ps at TT and 27.4 ps at FF, and its ``cfg_clk`` port registers
-within 5.8 ps, with 34.7 ps of clock slew at TT. The ``cfg_phase`` register is
+The top's sign-off run puts its ``core_clk`` port registers within 34.4 ps of
+their mean at SS (``u_quality_engine.u_depth.band[474]_reg`` is the farthest),
+29.2 ps at TT and 26.4 ps at FF, and its ``cfg_clk`` port registers within
+6.9 ps, with 36.0 ps of clock slew at TT. The ``cfg_phase`` register is
 delayed at its clock pin to the port registers' mean.
 
 The partition alone, from its own clock pin with the port driver of its SDC,
-gives 221.2 to 311.9 ps (mean 241.3 ps, skew 90.7 ps) at SS and 126.7 to
-173.1 ps (mean 138.6 ps, skew 46.4 ps) at FF, in its final stage report and
-in the same clock report. Its sign-off run puts the mean at 241.1 ps (SS),
-175.6 ps (TT) and 138.5 ps (FF), with 24 ps of port skew and 48.0 ps of clock
-slew at TT. Its Liberty views are written without the port driver and with
-22 ps of slew at the clock pin, and there the registers see 175.1 to 265.8 ps
-(mean 195.1 ps) at SS, 133.9 to 195.7 ps (mean 148.3 ps) at TT and 109.5 to
-156.0 ps (mean 121.3 ps) at FF. The views state a clock tree path for the
-rising edge of 171.5 ps (minimum) to 272.0 ps (maximum) at SS, 131.3 to
-200.2 ps at TT and 107.6 to 159.5 ps at FF (scripts of commit ``3c539f8``).
+gives 226.2 to 318.5 ps (mean 246.2 ps, skew 92.3 ps) at SS and 129.3 to
+176.9 ps (mean 141.2 ps, skew 47.7 ps) at FF in the same clock report. Its
+sign-off run puts its port registers' mean at 246.0 ps (SS), 179.0 ps (TT) and
+141.2 ps (FF), with 24.6 ps of port skew and 42.0 ps of clock slew at TT. Its
+Liberty views are written without the port driver and with 22 ps of slew at
+the clock pin, and there the registers see 178.4 to 270.6 ps (mean 198.4 ps)
+at SS, 136.6 to 199.5 ps (mean 150.9 ps) at TT and 111.6 to 159.3 ps (mean
+123.5 ps) at FF.
 
 The port budgets count from the mean register (next section), so balance your
 own registers to the block's registers, that is, to the ``core_clk`` pin plus
-the mean that the top's SDC counts from. For ``core_clk`` that is 443.3 ps at
-SS, 348.2 ps at TT and 295.3 ps at FF, and for ``cfg_clk`` 468.7, 360.9 and
-301.2 ps (the port registers' means in the top's sign-off run).
+the mean that the top's SDC counts from. For ``core_clk`` that is 460.1 ps at
+SS, 367.6 ps at TT and 316.2 ps at FF, and for ``cfg_clk`` 463.6, 359.5 and
+302.5 ps (the port registers' means in the top's sign-off run).
 
 Port budgets
 ------------
@@ -604,24 +486,23 @@ their drops add. The figures are static drop.
      - Run
    * - ``ecmp_partition``, fed at its 23 M6 pins a rail
      - 0.5 % (3.5 mV)
-     - 0.351 % (2.46 mV) on VDD, 0.209 % (1.46 mV) on VSS
-     - the partition's sign-off run, commit ``b8b58c4`` (run record
-       *Partition outline at 1:1.1 with the regfiles as a column pair*)
+     - 0.322 % (2.25 mV) on VDD, 0.210 % (1.47 mV) on VSS
+     - the partition's sign-off run in the signed-off build
    * - ``ecmp_top``, fed from its bumps on M9
      - 2.5 % (17.5 mV)
      - 1.50 % (10.5 mV) on VDD at ``u_partition3``, 1.79 % (12.6 mV) on VSS
        at ``u_partition0``
-     - the top's sign-off run of run w7 (ECO of commit ``a89761c``)
+     - the top's sign-off run in the signed-off build
 
 The partition draws 38.5 mW on the workload at TT, 33.0 mW of it in the
-macros (its sign-off run of commit ``b8b58c4``). The macro figure rests on
+macros (its sign-off run in the signed-off build). The macro figure rests on
 the kit's typical-only SRAM Liberty and on adders of 3 mW for each
 ``fakeram_256x64`` and 2.5 mW for each ``fakeregfile_128x64``, and is an
-estimate. The top draws 166.1 mW on the same workload (its sign-off run on
+estimate. The top draws 166.2 mW on the same workload (its sign-off run on
 the layout of these notes), 160.8 mW of it in its macros, where each partition counts
 with the 38.48 mW of its own run.
 
-The two levels together drop 1.50 % + 0.35 % = 1.85 % on VDD and 1.79 % + 0.21
+The two levels together drop 1.50 % + 0.32 % = 1.82 % on VDD and 1.79 % + 0.21
 % = 2.00 % on VSS, within the 3 % limit. The analysis draws each partition's
 current at one node at its centre, so the top's figure includes the spreading
 from the M7 straps into that node.

@@ -58,18 +58,16 @@ contention. Every run of the testbench prints the worst latency that it saw.
    * - RTL of commit ``d8b9693``, sign-off ``bench``
      - 12 at each level
      - 8 cycles
-     - the partition's sign-off run (``b8b58c4``) and the top's on the
-       working build with the ECO of ``a89761c``
+     - both sign-off runs of the clean-checkout build of ``368ef5a``
    * - Final netlist of the top, sign-off ``gatesim``
      - 48
      - 8 cycles
-     - the top's sign-off run on the working build with the ECO of
-       ``a89761c`` (run w7 of the record *Top: ECO route in a new session,
-       and the partitions' clock pins on the extraction*)
+     - the top's sign-off run of the clean-checkout build of ``368ef5a``
+       (run record *make signoff from a clean checkout*)
    * - Final netlist of the partition, sign-off ``gatesim``
      - 48
      - 8 cycles
-     - the partition's sign-off run (``b8b58c4``)
+     - the partition's sign-off run of the same build
 
 The gate-level runs are the 12 bench runs, each from four starting states
 (three random and all ones), simulated without cell delays. In the top's runs

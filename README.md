@@ -71,11 +71,9 @@ Open:
   of the release commit, which must match this table before release 1.0 is
   declared, has not been run; the signed-off run took 2 h 7 min on this
   machine beside other work;
-- the integration notes and the rebank note give the clock, IR and latency
-  figures of the working build's run w7 (record *Top: ECO route in a new
-  session, and the partitions' clock pins on the extraction*), not yet those
-  of the signed-off run; `make handoff` ran on the w7 layouts (22 views), not
-  from a clean checkout;
+- `make handoff` wrote all 22 views from the signed-off build, with the
+  checkout at commit `1b824b8` and the final layouts marked as up to date, but
+  not as a target of a clean-checkout run;
 - the ECO's route can stop on a pin without access (DRT-1231) at scan enable
   pins of band registers, in the quality engine and in the partition (twice in
   the signed-off run); the pass then routes again in a new session, which costs about
