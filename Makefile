@@ -317,6 +317,11 @@ check-layout: build/ecmp_partition/6_final.odb build/ecmp_top/6_final.odb
 	        --floorplan build/$$level/2_floorplan.odb || status=1; \
 	done; exit $$status
 
+# Layout figures of the integration notes, from the finished build
+.PHONY: integration-figures
+integration-figures:
+	$(PYTHON) scripts/integration_figures.py --build build --output build/integration_figures.txt --openroad $(OPENROAD)
+
 # Every level to GDS, the sign-off runs and the project checks; outside CI
 signoff: build/ecmp_partition/6_final.gds views build/ecmp_top/6_final.gds
 	status=0; \
