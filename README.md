@@ -45,7 +45,7 @@ another run. Both levels are on the RTL of commit `d8b9693`.
 | Power | workload at TT | 38.5 mW per partition, 166.2 mW in all at the top; the SRAM figures rest on the kit's typical-only Liberty and are estimates | both sign-off runs |
 | Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,703 as placed with tree, repair and tie cells (17,336 a partition, 21,359 at the top); 69,915 as synthesized; 42 macros | flow reports of the same run |
 | Line and branch coverage | 90 % | 100 % and 100 % (partition), 99.4 % and 99.6 % (top) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 28 of 30 (partition), 26 of 30 (top, at its bar); 14 of 20 (partition, at its bar) and 18 of 20 (top) in control logic | sign-off `mutants` |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (partition), 28 of 30 (top); 14 of 20 (partition, at its bar) and 19 of 20 (top) in control logic | sign-off `mutants`, rerun with the bench of *Bench sections for the last mutant survivors* |
 
 The top is drawn at 3.55:1 rather than 3.5:1: at the die area goal, 3.5:1
 leaves a north strip of 17.4 um over the partitions, and a narrower west
