@@ -41,7 +41,7 @@ proc hang_on_nearby_net {gate lates reach} {
 }
 
 # Take the partition insertion at SS from the routed partition's own clock report
-set partition_insertion [block_register_insertion $partition_clock_report]
+set partition_insertion [dict get [block_registers $partition_clock_report] insertion]
 puts "clock: partition registers $partition_insertion ps behind the partition clock pin at SS"
 
 # Build the tree balanced to the partitions' insertion, and cut its delay chains where they

@@ -5,5 +5,5 @@
 detailed_placement
 
 # Correct the partitions' clock delays from the tree on the routed estimate
-balance_block_clock_pins ecmp_partition [block_register_insertion $partition_clock_report] ss \
+balance_block_clock_pins ecmp_partition [dict get [block_registers $partition_clock_report] insertion] ss \
     $partition_clock_early $partition_clock_late $partition_clock_delay_cell -global_routing

@@ -440,25 +440,15 @@ proc balance_clock_branches {corner block_insertion} {
     }
 }
 
-# Insertion of a hardened block's registers behind its clock pin at SS, from the block's clock report
-proc block_register_insertion {report} {
+# Count and mean insertion of a hardened block's registers behind its clock pin at SS, from the block's clock report
+proc block_registers {report} {
     set handle [open $report]
     set text [read $handle]
     close $handle
-    if {![regexp {registers: \d+ pins, insertion \S+ to \S+ ps, mean (\S+) ps} $text -> insertion]} {
+    if {![regexp {registers: (\d+) pins, insertion \S+ to \S+ ps, mean (\S+) ps} $text -> count insertion]} {
         error "no register insertion in $report"
     }
-    return $insertion
-}
-
-proc block_register_count {report} {
-    set handle [open $report]
-    set text [read $handle]
-    close $handle
-    if {![regexp {registers: (\d+) pins} $text -> count]} {
-        error "no register count in $report"
-    }
-    return $count
+    return [dict create count $count insertion $insertion]
 }
 
 # Delay or advance each hardened block's clock pin by whole buffers, until its registers (the pin's

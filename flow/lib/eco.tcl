@@ -93,9 +93,10 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
                 dict set clock_buffers [$clock_buffer getName] [[[$clock_buffer findITerm A] getNet] getName]
             }
         }
-        balance_block_clock_pins ecmp_partition [block_register_insertion $::partition_clock_report] \
+        set partition_registers [block_registers $::partition_clock_report]
+        balance_block_clock_pins ecmp_partition [dict get $partition_registers insertion] \
             [lindex $::loaded_corners 0] $::partition_clock_early $::partition_clock_late $::partition_clock_delay_cell "" \
-            [block_register_count $::partition_clock_report]
+            [dict get $partition_registers count]
         dict for {name input} $clock_buffers {
             set net [[[$block findInst $name] findITerm A] getNet]
             if {[$net getName] ne $input} {
