@@ -67,6 +67,43 @@ proc eco_balance_register_leaves {corner window delay_cell excluded_gates} {
     puts "eco: [dict size $leaves] register leaves, $delayed delayed by $added buffers"
 }
 
+# Repair setup. On a routed layout the resizer builds a net's buffer tree from its wires, or else
+# from its global route, which the global router leaves out for a net that has wires. In the last
+# pass of a clean run of 1fcf91a it could not read the wires of one net and stopped (RSZ-0074)
+# with its route reaching only the load beside the driver. Take that net's wires off, route it
+# globally, and repair again. Without buffer removal, because the next attempt crashed in it.
+proc eco_repair_setup {setup_margin rerouted_variable} {
+    upvar 1 $rerouted_variable rerouted
+    set block [ord::get_db_block]
+    set options {}
+    for {set attempt 1} {1} {incr attempt} {
+        if {![catch {tee -variable log [list repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning {*}$options]} message]} {
+            return
+        }
+        if {$attempt == 5 || ![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name]} {
+            error $message
+        }
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            set net [$block findNet [string map {\\ ""} $name]]
+        }
+        if {$net eq "NULL"} {
+            error "eco: no net $name after RSZ-0074"
+        }
+
+        # Route the nets without wires, this one among them
+        global_route -end_incremental
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        global_route
+        global_route -start_incremental
+        lappend rerouted $net
+        set options -skip_buffer_removal
+        puts "eco: setup repair stopped on [$net getName], whose wires it could not read, so the net is routed again"
+    }
+}
+
 # Repair slew, capacitance and timing on the extracted layout, then route only what moved or changed
 proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     set block [ord::get_db_block]
@@ -85,6 +122,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     # when the resizer merges the nets around a removed buffer, and the nets into the partitions'
     # clock buffers are routed again.
     set rewired {}
+    set rerouted {}
     if {"clock" in $checks && [info exists ::partition_clock_report]} {
         set clock_buffers {}
         foreach inst [$block getInsts] {
@@ -114,7 +152,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     # to 17 % more slew than the ECO's own (0.375 ns at sign-off on pins that the ECO left in range)
     repair_design -slew_margin 20 -cap_margin 10
     if {"setup" in $checks} {
-        repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+        eco_repair_setup $setup_margin rerouted
     }
     if {"hold" in $checks} {
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::eco_hold_buffer_percent
@@ -151,7 +189,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
 
     # Reconnect a pin of each net that changed before the incremental route began, so that the
     # global router routes it again
-    foreach net $rewired {
+    foreach net [concat $rewired $rerouted] {
         dict set touched [$net getName] $net
         set term [lindex [$net getITerms] 0]
         $term disconnect
@@ -163,9 +201,9 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $changed cells new, moved or resized, [llength $rewired] partition clock nets rewired, [dict size $touched] nets to route again"
+    puts "eco: $changed cells new, moved or resized, [llength $rewired] partition clock nets rewired, [llength $rerouted] nets routed again for the resizer, [dict size $touched] nets to route again"
     global_route -end_incremental
-    return [expr {$changed + [llength $rewired]}]
+    return [expr {$changed + [llength $rewired] + [llength $rerouted]}]
 }
 
 # Route the changes, and return the pins that the router found no access point for (DRT-1231) or
