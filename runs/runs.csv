@@ -97,3 +97,6 @@ m04_clean_368ef5a_flat_func_ss,2026-12-21,368ef5a,ecmp_top,flat,3.6,0.0,21.7,,,,
 m04_clean_368ef5a_flat_func_ff,2026-12-21,368ef5a,ecmp_top,flat,132.3,0.0,3.9,,,,
 m04_release_be34013_partition,2026-12-22,be34013,ecmp_partition,signoff,8.3,0.0,7.3,0,0,2289.4,17336
 m04_release_be34013_top,2026-12-22,be34013,ecmp_top,signoff,17.0,0.0,18.4,0,0,2715.5,21359
+m05_clean_1fcf91a_partition,2026-12-22,1fcf91a,ecmp_partition,6_final,6.2,0.0,10.0,0,0,2289.9,17345
+m05_clean_1fcf91a_top,2026-12-22,1fcf91a,ecmp_top,5_3_eco_p4,-32.6,-34.8,17.2,,,2726.0,21518
+t08_rsz0074_pass4_retry,2026-12-22,43e0838,ecmp_top,5_3_eco_p4,,,,,0,2726.5,21521
