@@ -10,19 +10,16 @@ the egress sample buses and the clock controller. The ports, registers and
 behaviour are given in Eppingen-ECMP interface. These notes cover what you need
 to place, connect, clock, feed and time the block.
 
-The layout figures in these notes are those of the build that was signed off:
-one ``make signoff`` from a clean checkout of commit ``368ef5a``, which gave
-SIGNOFF PASS at both levels and passed flat timing (run record *make signoff
-from a clean checkout*), unless a figure names another run.
+The layout figures in these notes are those of release 1.0: one ``make
+signoff`` from a clean checkout of commit ``43e0838``, which gave SIGNOFF PASS
+at both levels and passed flat timing, followed by ``make handoff`` (run
+record *Release 1.0*). ``make integration-figures`` prints them from such a
+build, each with the file that it comes from.
 
 Outline and pins
 ----------------
 
-The figures below are read from the final databases of the partition of
-commit ``b8b58c4`` and the top of run w7 (record *Top: ECO route in a new
-session, and the partitions' clock pins on the extraction*). The outlines and
-pins are the same in the signed-off build, which was made by the same
-floorplan scripts.
+The figures below are read from the final databases of the release run.
 
 .. list-table::
    :header-rows: 1
@@ -87,7 +84,7 @@ pin is on the east or west edge.
    * - ``ecmp_top``
      - over the die
      - ``VDD``, ``VSS``
-     - 26 and 27 straps
+     - 52 and 53 straps
      - M9
    * - ``ecmp_partition``
      - south
@@ -159,7 +156,7 @@ If you time ``shift`` with OpenSTA or OpenROAD, do the same.
 Insertion delay and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The clock report of ``make check-clocks`` was run on the signed-off layouts,
+The clock report of ``make check-clocks`` was run on the release run's layouts,
 from the ``core_clk`` pin to the clock pins of the registers, one corner a
 session, with the port driven as in the SDC.
 
@@ -173,66 +170,66 @@ session, with the port driven as in the SDC.
      - Skew (ps)
    * - SS
      - all 11,533
-     - 404.2 to 545.3
-     - 463.8
-     - 141.2
+     - 405.7 to 539.0
+     - 460.2
+     - 133.2
    * - SS
      - the top's own 2,349
-     - 404.2 to 500.3
-     - 460.3
-     - 96.2
+     - 405.7 to 498.5
+     - 459.2
+     - 92.8
    * - SS
      - the partitions' 9,184
-     - 432.4 to 545.3
-     - 464.7
-     - 112.9
+     - 435.1 to 539.0
+     - 460.5
+     - 103.9
    * - SS
      - 742 port registers
-     - 425.6 to 493.5
-     - 463.9
-     - 67.9
+     - 422.2 to 493.4
+     - 462.2
+     - 71.2
    * - FF
      - all 11,533
-     - 271.6 to 343.6
-     - 299.3
-     - 72.0
+     - 271.2 to 343.1
+     - 298.1
+     - 71.9
    * - FF
      - the top's own 2,349
-     - 271.6 to 343.6
-     - 315.4
-     - 72.0
+     - 271.2 to 340.1
+     - 313.4
+     - 68.9
    * - FF
      - the partitions' 9,184
-     - 272.2 to 342.2
-     - 295.2
-     - 70.1
+     - 275.0 to 343.1
+     - 294.2
+     - 68.2
    * - FF
      - 742 port registers
-     - 272.4 to 340.4
+     - 275.3 to 340.1
      - 299.6
-     - 68.0
+     - 64.9
 
-The top's sign-off run puts its ``core_clk`` port registers within 34.4 ps of
-their mean at SS (``u_quality_engine.u_depth.band[474]_reg`` is the farthest),
-29.2 ps at TT and 26.4 ps at FF, and its ``cfg_clk`` port registers within
-6.9 ps, with 36.0 ps of clock slew at TT. The ``cfg_phase`` register is
+The top's sign-off run puts its ``core_clk`` port registers within 36.3 ps of
+their mean at SS (``u_quality_engine.u_depth.band[99]_reg`` is the farthest),
+31.3 ps at TT and 28.4 ps at FF, and its ``cfg_clk`` port registers within
+4.9 ps, with 44.8 ps of clock slew at TT. The ``cfg_phase`` register is
 delayed at its clock pin to the port registers' mean.
 
 The partition alone, from its own clock pin with the port driver of its SDC,
-gives 226.2 to 318.5 ps (mean 246.2 ps, skew 92.3 ps) at SS and 129.3 to
-176.9 ps (mean 141.2 ps, skew 47.7 ps) at FF in the same clock report. Its
-sign-off run puts its port registers' mean at 246.0 ps (SS), 179.0 ps (TT) and
-141.2 ps (FF), with 24.6 ps of port skew and 42.0 ps of clock slew at TT. Its
+gives 221.5 to 313.0 ps (mean 240.6 ps, skew 91.5 ps) at SS and 127.4 to
+174.9 ps (mean 138.4 ps, skew 47.5 ps) at FF in the same clock report. Its
+sign-off run puts its port registers' mean at 240.4 ps (SS), 175.2 ps (TT) and
+138.3 ps (FF), with 24.5 ps of port skew and 43.8 ps of clock slew at TT. Its
 Liberty views are written without the port driver and with 22 ps of slew at
-the clock pin, and there the registers see 178.4 to 270.6 ps (mean 198.4 ps)
-at SS, 136.6 to 199.5 ps (mean 150.9 ps) at TT and 111.6 to 159.3 ps (mean
-123.5 ps) at FF.
+the clock pin, and there the registers see 177.5 to 268.9 ps (mean 196.6 ps)
+at SS, 135.9 to 198.5 ps (mean 149.3 ps) at TT and 111.0 to 158.5 ps (mean
+122.0 ps) at FF.
 
 The port budgets count from the mean register (next section), so balance your
 own registers to the block's registers, that is, to the ``core_clk`` pin plus
-the mean that the top's SDC counts from. For ``core_clk`` that is 460.1 ps at
-SS, 367.6 ps at TT and 316.2 ps at FF, and for ``cfg_clk`` 463.6, 359.5 and
-302.5 ps (the port registers' means in the top's sign-off run).
+the mean that the top's SDC counts from. For ``core_clk`` that is 458.5 ps at
+SS, 365.9 ps at TT and 313.9 ps at FF, and for ``cfg_clk`` 470.9, 363.8 and
+305.2 ps (the port registers' means in the top's sign-off run).
 
 Port budgets
 ------------
@@ -307,9 +304,8 @@ pointer, so its entries' enables do not follow ``result_ready``.
 The partition's SDC gives each crossing of the top 50 ps, so it has 700 ps on
 the ``hit_*`` inputs and ``hit_ready``, 500 ps on the result outputs and
 550 ps on ``result_ready``. The north broadcast has 600 ps in both directions,
-and every other port 500 ps. The partition's Liberty views, written by the
-scripts of commit ``3c539f8`` from its final layout of commit ``b8b58c4``, turn
-these into the arcs below, worst over the bits of each group, relative to the
+and every other port 500 ps. The partition's Liberty views, written in the
+release run from its final layout, turn these into the arcs below, worst over the bits of each group, relative to the
 partition's ``core_clk`` pin. Clock-to-output is read at a 10 fF load.
 
 .. list-table::
@@ -322,39 +318,39 @@ partition's ``core_clk`` pin. Clock-to-output is read at a 10 fF load.
      - FF (ps)
    * - ``hit_*`` inputs
      - setup / hold
-     - 12.5 / 117.5
-     - -13.8 / 93.3
-     - -16.5 / 81.1
+     - 7.6 / 115.5
+     - -14.3 / 92.1
+     - -14.6 / 81.4
    * - ``result_ready``
      - setup / hold
-     - 121.9 / 122.3
-     - 73.6 / 98.8
-     - 62.6 / 83.6
+     - 158.0 / 89.3
+     - 100.7 / 75.3
+     - 79.9 / 64.7
    * - ``table_*``, ``quality_*``, ``time_*`` inputs
      - setup / hold
-     - 74.6 / 123.1
-     - 71.4 / 100.8
-     - 76.2 / 86.3
+     - 90.2 / 125.5
+     - 78.7 / 102.2
+     - 84.1 / 87.5
    * - ``core_rst_n``
      - setup / hold
-     - 75.5 / 89.1
-     - 43.1 / 82.4
-     - 27.9 / 76.3
+     - 109.4 / 91.4
+     - 64.0 / 82.8
+     - 41.3 / 78.2
    * - ``hit_ready``
      - clock to output
-     - 400.4
-     - 291.8
-     - 228.7
+     - 411.5
+     - 300.4
+     - 236.2
    * - ``result_*`` outputs
      - clock to output
-     - 511.2
-     - 362.6
-     - 279.3
+     - 505.3
+     - 360.6
+     - 278.3
    * - ``table_done``
      - clock to output
-     - 411.2
-     - 299.7
-     - 238.2
+     - 413.5
+     - 301.5
+     - 239.9
 
 Each input check in these views holds at one input slew. The views are written
 with ideal data edges, which keeps their hold checks pessimistic, and with the
@@ -363,24 +359,25 @@ data input carries a max_transition of 100 ps, so keep each partition input's
 edge within 100 ps. The top does so with repeaters along the north strip. On an
 earlier layout without that bound, a broadcast bit reached ``u_partition3``
 with a 1.5 ns edge, which cost 240 ps inside the partition and did not show in
-the view. The top's own Liberty from ``make handoff`` is written the same way.
-
-The top's Liberty from ``make handoff`` bounds each of its 562 data inputs at
-100 ps in the same way. Its arcs are not tabulated here.
+the view. The top's own Liberty from ``make handoff`` is written the same way
+and bounds each of its 543 data input bits at 100 ps. Its arcs are not
+tabulated here.
 
 The top's sign-off run on these layouts passes setup in both modes at every
-corner, worst +14.9 ps at SS inside the quality engine, and hold, worst
-+0.9 ps at FF from ``core_rst_n`` into ``core_reset_n_reg``. Every
-partition input sees an edge within its 100 ps bound (79.2 ps at worst).
+corner, worst +3.8 ps at SS inside the quality engine, and hold, worst
++17.3 ps at FF from ``core_rst_n`` into ``core_reset_n_reg``. Every
+partition input sees an edge within its 100 ps bound (77.8 ps at worst, at
+``u_partition2/time_timeout[27]``).
 
 The flat timing of the top with its four partitions, each from its own netlist
-and parasitics, passes setup (+2.8 ps at SS) and hold at SS (+11.9 ps) in both
-modes. At FF it misses hold by 8.6 ps in both modes on the same ``core_rst_n``
-path. Flat timing counts the input delay from the mean of every register of
-the flat netlist, which is 9.6 ps earlier at FF than the mean of the top's own
-registers that the top's sign-off counts from. Give ``core_rst_n`` at least
-10 ps of hold margin beyond its budget, or time the block flat with the
-netlists and SPEF of both levels.
+and parasitics, passes in both modes: setup +0.7 ps at SS (``hit_hash_a[78]``
+into ``u_partition2``), hold +25.4 ps at SS and +3.4 ps at FF, and across the
+partition edges +8.2 ps of hold at FF (``hit_group[33]`` into
+``u_partition3``). Flat timing counts the input delays from the mean of every
+register of the flat netlist (298.1 ps at FF in the clock report above), about
+16 ps earlier than the mean of the top's port registers (313.9 ps) that the
+top's sign-off counts from. The margins are thin, so time the block flat with
+the netlists and SPEF of both levels if your side uses the whole budget.
 
 Resets
 ------
@@ -446,9 +443,8 @@ chains, stitched by location after placement.
      - 586, 587, 586, 587
      - one, on bit 19
 
-The chain lengths are from the placement logs of the layouts named under
-Outline and pins. The top's chain on bit 19 passes from ``core_clk`` to
-``cfg_clk`` flops (138 in all) through ``scan_lockup_0``, because the gated
+The chain lengths are from the placement logs of the release run. The top's
+chain on bit 19 passes from ``core_clk`` to ``cfg_clk`` flops (138 in all) through ``scan_lockup_0``, because the gated
 ``cfg_clk`` arrives later than ``core_clk`` in ``shift``. The scan flops
 (``SDFH``) have an inverting output only, so the data inverts at every flop,
 and a chain of odd length returns its pattern inverted. Take the chains from
@@ -486,24 +482,24 @@ their drops add. The figures are static drop.
      - Run
    * - ``ecmp_partition``, fed at its 23 M6 pins a rail
      - 0.5 % (3.5 mV)
-     - 0.322 % (2.25 mV) on VDD, 0.210 % (1.47 mV) on VSS
-     - the partition's sign-off run in the signed-off build
+     - 0.323 % (2.26 mV) on VDD, 0.212 % (1.48 mV) on VSS
+     - the partition's sign-off run in the release run
    * - ``ecmp_top``, fed from its bumps on M9
      - 2.5 % (17.5 mV)
      - 1.50 % (10.5 mV) on VDD at ``u_partition3``, 1.79 % (12.6 mV) on VSS
        at ``u_partition0``
-     - the top's sign-off run in the signed-off build
+     - the top's sign-off run in the release run
 
 The partition draws 38.5 mW on the workload at TT, 33.0 mW of it in the
-macros (its sign-off run in the signed-off build). The macro figure rests on
+macros (its sign-off run in the release run). The macro figure rests on
 the kit's typical-only SRAM Liberty and on adders of 3 mW for each
 ``fakeram_256x64`` and 2.5 mW for each ``fakeregfile_128x64``, and is an
 estimate. The top draws 166.2 mW on the same workload (its sign-off run on
 the layout of these notes), 160.8 mW of it in its macros, where each partition counts
 with the 38.48 mW of its own run.
 
-The two levels together drop 1.50 % + 0.32 % = 1.82 % on VDD and 1.79 % + 0.21
-% = 2.00 % on VSS, within the 3 % limit. The analysis draws each partition's
+The two levels together drop 1.50 % + 0.32 % = 1.82 % on VDD and 1.79 % +
+0.21 % = 2.01 % on VSS, within the 3 % limit. The analysis draws each partition's
 current at one node at its centre, so the top's figure includes the spreading
 from the M7 straps into that node.
 

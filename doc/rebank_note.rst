@@ -36,9 +36,9 @@ and 3, so a lookup reads both macros of one pair at the same address. The pair
 select (bit 10 of the member index) is decoded with the address at S4 and picks
 the row at S5. A table command writes one 64-bit word, two members, into one
 macro. The four member macros take 2,809 um2, the same area as the two
-withdrawn macros, as four 16.72 x 42.0 um blocks. In the partition signed off
-at commit ``b8b58c4`` (run record *Partition outline at 1:1.1 with the
-regfiles as a column pair*), the pairs stand one above the other east of the
+withdrawn macros, as four 16.72 x 42.0 um blocks. In the partition of release
+1.0 (floorplan of run record *Partition outline at 1:1.1 with the regfiles as
+a column pair*), the pairs stand one above the other east of the
 middle, between the descriptor column and the regfile column pair, each
 around an 11.95 um channel.
 
@@ -58,12 +58,12 @@ contention. Every run of the testbench prints the worst latency that it saw.
    * - RTL of commit ``d8b9693``, sign-off ``bench``
      - 12 at each level
      - 8 cycles
-     - both sign-off runs of the clean-checkout build of ``368ef5a``
+     - both sign-off runs of the release run of ``43e0838``
    * - Final netlist of the top, sign-off ``gatesim``
      - 48
      - 8 cycles
-     - the top's sign-off run of the clean-checkout build of ``368ef5a``
-       (run record *make signoff from a clean checkout*)
+     - the top's sign-off run of the release run of ``43e0838``
+       (run record *Release 1.0*)
    * - Final netlist of the partition, sign-off ``gatesim``
      - 48
      - 8 cycles
@@ -83,15 +83,13 @@ the shape, or when the macro count is not 10 in the partition or 6 in the top.
 ``make test`` runs it on the partition's synthesized netlist, and the landing
 tests give it a netlist that names the shape, which it must refuse.
 
-No run record holds the output of this check. Run with the commands of
-``make check-netlist`` on the synthesized netlists of the partition of
-``b8b58c4`` and the top of ``c706833``, with the five library lists of the
-same build, it passes at both levels. It counts 10 macros in the partition
-(6 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``) and 6 in the top
-(4 ``ecmp_partition`` and 2 ``fakeram_256x64``), and ends each time with
-``PASS: no fakeram_256x128 in 6 files``.
+In the release run the commands of ``make check-netlist`` were run on the
+synthesized and the final netlist of each level, with the five library lists
+of the same build (run record *Release 1.0*). All four pass. They count 10
+macros in the partition (6 ``fakeram_256x64`` and 4 ``fakeregfile_128x64``)
+and 6 in the top (4 ``ecmp_partition`` and 2 ``fakeram_256x64``), and each
+ends with ``PASS: no fakeram_256x128 in 6 files``.
 
-The same check on the final netlist of each level finds the same macros and
-no withdrawn shape. In both sign-off runs, LVS lists the kit macros that it
+In both sign-off runs, LVS lists the kit macros that it
 takes as black boxes: ``fakeram_256x64`` and ``fakeregfile_128x64`` in the
 partition, and ``fakeram_256x64`` in the top.

@@ -100,3 +100,7 @@ m04_release_be34013_top,2026-12-22,be34013,ecmp_top,signoff,17.0,0.0,18.4,0,0,27
 m05_clean_1fcf91a_partition,2026-12-22,1fcf91a,ecmp_partition,6_final,6.2,0.0,10.0,0,0,2289.9,17345
 m05_clean_1fcf91a_top,2026-12-22,1fcf91a,ecmp_top,5_3_eco_p4,-32.6,-34.8,17.2,,,2726.0,21518
 t08_rsz0074_pass4_retry,2026-12-22,43e0838,ecmp_top,5_3_eco_p4,,,,,0,2726.5,21521
+r01_release_43e0838_partition,2026-12-22,43e0838,ecmp_partition,signoff,7.3,0.0,9.4,0,0,2290.3,17349
+r01_release_43e0838_top,2026-12-22,43e0838,ecmp_top,signoff,3.8,0.0,17.3,0,0,2718.9,21396
+r01_release_43e0838_flat_func_ss,2026-12-22,43e0838,ecmp_top,flat,0.7,0.0,25.4,,,,
+r01_release_43e0838_flat_func_ff,2026-12-22,43e0838,ecmp_top,flat,138.7,0.0,3.4,,,,

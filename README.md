@@ -10,42 +10,43 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top routed: four partitions in a row, the quality engine and its SRAMs in the west column](doc/images/ecmp_top_routed.png)
 
-The design is **signed off** at commit `368ef5a`: one `make signoff` from a
-clean checkout of that commit, with an empty `HOME`, rebuilt both levels from
-RTL to GDS, ECOs included, and gave SIGNOFF PASS for `ecmp_partition` (29
-passed) and `ecmp_top` (30 passed). The project checks that it runs passed on
-the same layouts: flat timing of the top with its four partitions in both
-modes at SS and FF, scan shift through every chain, the clock report and the
-floorplan check. Release 1.0 is not declared yet (see Status).
+**Release 1.0 is commit `43e0838`.** One `make signoff` from a clean checkout
+of that commit, with an empty `HOME`, rebuilt both levels from RTL to GDS,
+ECOs included, and gave SIGNOFF PASS for `ecmp_partition` (29 passed) and
+`ecmp_top` (30 passed). The project checks that it runs passed on the same
+layouts: flat timing of the top with its four partitions in both modes at SS
+and FF, scan shift through every chain, the clock report and the floorplan
+check. `make handoff` then wrote every view of both levels in the same
+checkout (record *Release 1.0*).
 
 ## Targets and results
 
-Figures are from the clean-checkout run of commit `368ef5a` (record *make
-signoff from a clean checkout*, last section), unless the last column names
-another run. Both levels are on the RTL of commit `d8b9693`.
+Figures are from the release run, the clean-checkout run of commit `43e0838`
+(record *Release 1.0*), unless the last column names another run. Both levels
+are on the RTL of commit `d8b9693`.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
 | Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all bench runs, RTL and gate level | sign-off `bench`, `gatesim` |
 | Throughput | 1 result per cycle per pipe | 1.0 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
-| `core_clk` setup, partition | 1.0 GHz at SS | +8.3 ps, routed, extracted, 5 % OCV | partition sign-off |
-| Hold, partition | at FF, 8 ps uncertainty | +7.3 ps | partition sign-off |
-| `core_clk` setup, top | 1.0 GHz at SS | +17.0 ps | top sign-off |
-| Hold, top | at FF, 8 ps uncertainty | +18.4 ps | top sign-off |
-| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | func: setup +3.6 ps at SS, hold +21.7 ps at SS and +3.9 ps at FF; shift: hold +21.7 ps at SS and +3.9 ps at FF | `make check-flat-timing` |
-| Withdrawn `fakeram_256x128` | in no netlist | absent from both synthesized netlists and the library lists | `make check-netlist` |
+| `core_clk` setup, partition | 1.0 GHz at SS | +7.3 ps, routed, extracted, 5 % OCV | partition sign-off |
+| Hold, partition | at FF, 8 ps uncertainty | +9.4 ps | partition sign-off |
+| `core_clk` setup, top | 1.0 GHz at SS | +3.8 ps | top sign-off |
+| Hold, top | at FF, 8 ps uncertainty | +17.3 ps | top sign-off |
+| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | func: setup +0.7 ps at SS, hold +25.4 ps at SS and +3.4 ps at FF; shift: hold +25.4 ps at SS and +3.4 ps at FF | `make check-flat-timing` |
+| Withdrawn `fakeram_256x128` | in no netlist | absent from the synthesized and final netlists of both levels and from the library lists | `make check-netlist` commands, record *Release 1.0* |
 | Macros | 10 per partition, 42 in all | 6 `fakeram_256x64` and 4 `fakeregfile_128x64` per partition, 2 `fakeram_256x64` at the top | `make check-netlist` |
-| SLVT share | at most 32 % of cells at each level | 0.3 % (partition), 1.8 % (top), routed | `make check-layout` |
+| SLVT share | at most 32 % of cells at each level | 0.3 % (partition), 1.7 % (top), routed | `make check-layout` |
 | Partition outline | about 1:1.1, 54 % starting utilization, at most 13,800 um2 | 111.24 x 123.12 um die (1:1.11), 13,696 um2, 54 % | *Partition outline at 1:1.1 with the regfiles as a column pair* |
 | Top outline | about 3.5:1, channels at most 12 um, at most 79,000 um2 | 529.20 x 149.04 um die (3.55:1), 78,872 um2, 9.72 um channels | *Top outline from the die area goal, with fences by data flow* |
-| Static IR drop, partition | 0.5 % | 0.322 % on VDD, 0.210 % on VSS, fed at its M6 pins | partition sign-off |
+| Static IR drop, partition | 0.5 % | 0.323 % on VDD, 0.212 % on VSS, fed at its M6 pins | partition sign-off |
 | Static IR drop, top | 2.5 % | 1.50 % on VDD, 1.79 % on VSS, fed from 16 um bump pads on 40 um arrays | top sign-off |
-| Clock slew at TT | 60 ps | 42.0 ps (partition), 36.0 ps (top) | both sign-off runs |
-| Port skew | 50 ps | 24.6 ps (partition), 34.4 ps (top) | both sign-off runs |
+| Clock slew at TT | 60 ps | 43.8 ps (partition), 44.8 ps (top) | both sign-off runs |
+| Port skew | 50 ps | 24.5 ps (partition), 36.3 ps (top) | both sign-off runs |
 | Power | workload at TT | 38.5 mW per partition, 166.2 mW in all at the top; the SRAM figures rest on the kit's typical-only Liberty and are estimates | both sign-off runs |
-| Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,703 as placed with tree, repair and tie cells (17,336 a partition, 21,359 at the top); 69,915 as synthesized; 42 macros | flow reports of the same run |
+| Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,792 as placed with tree, repair and tie cells (17,349 a partition, 21,396 at the top); 69,915 as synthesized; 42 macros | flow reports of the same run |
 | Line and branch coverage | 90 % | 100 % and 100 % (partition), 99.4 % and 99.6 % (top) | sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (partition), 28 of 30 (top); 14 of 20 (partition, at its bar) and 19 of 20 (top) in control logic | sign-off `mutants`, rerun with the bench of *Bench sections for the last mutant survivors* |
+| Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (partition), 28 of 30 (top); 14 of 20 (partition, at its bar) and 19 of 20 (top) in control logic | sign-off `mutants` |
 
 The top is drawn at 3.55:1 rather than 3.5:1: at the die area goal, 3.5:1
 leaves a north strip of 17.4 um over the partitions, and a narrower west
@@ -55,46 +56,55 @@ column crowds the quality engine's routing (see the top's record).
 
 Closed: the specification and interface, the reference model, the RTL of
 both levels, the self-checking testbench (all runs passing), the constraints
-of both modes at both levels, and both levels' layouts, signed off from one
-clean checkout of commit `368ef5a` together with the project checks that
-`make signoff` runs (scan shift through 4 and 20 chains, flat timing, the
-clock report, and the floorplan check with both aspect ratios). The checks of
-`make test` (four-state reset, netlist, Vt, candidate counts) pass in CI on
-the later commits `13c8b08` and `1cf3d47`, whose flow and RTL are those of
-`368ef5a` apart from the ECO's marker report path (commit `d3b31af`).
+of both modes at both levels, and both levels' layouts, signed off in the
+release run together with the project checks that `make signoff` runs (scan
+shift through 4 and 20 chains, flat timing, the clock report, and the
+floorplan check with both aspect ratios). `make handoff` wrote all 22 views
+in the release run's checkout, and `signoff run NAME.toml --release` gave
+SIGNOFF PASS there at each level (record *Release 1.0*). The checks of
+`make test` (four-state reset, netlist, Vt, candidate counts) run in CI, which
+passed on the release commit in 562 s.
+
+Release 1.0 is commit `43e0838`. The commits after it change only documents
+and run records. An earlier clean-checkout run of commit `368ef5a` also gave
+SIGNOFF PASS at both levels (record *make signoff from a clean checkout*);
+its figures differ from the release run's by up to 13 ps of setup at the top
+(+17.0 against +3.8 ps), because the flow is not bit-repeatable and the ECO
+passes took other paths. The first clean run meant for the release, of commit
+`1fcf91a`, stopped in the top's last ECO pass on RSZ-0074, which commit
+`43e0838` handles (record *Top: ECO setup repair stopped by RSZ-0074*).
 
 Open:
 
-- release 1.0. `signoff run --release` passed at both levels on the
-  signed-off build, with the checkout at commit `be34013` (record *make
-  signoff from a clean checkout*). The second clean-checkout `make signoff`
-  of the release commit, which must match this table before release 1.0 is
-  declared, has not been run; the signed-off run took 2 h 7 min on this
-  machine beside other work;
-- `make handoff` wrote all 22 views from the signed-off build, with the
-  checkout at commit `1b824b8` and the final layouts marked as up to date, but
-  not as a target of a clean-checkout run;
 - the ECO's route can stop on a pin without access (DRT-1231) at scan enable
-  pins of band registers, in the quality engine and in the partition (twice in
-  the signed-off run); the pass then routes again in a new session, which costs about
-  five minutes a pass. The cause was not found. While the new session routes,
-  the pass's own session keeps its memory (about 8 to 12 GB at the top). When
-  that session fails too, the fallback routes every net from a new global
-  route, which leaves the pass's repairs timed on old wires: in a working-build
-  run of `368ef5a` the next FF pass then found hold at -30.5 ps, added 543
-  hold buffers and could not legalize one of them in the quality engine's rows
+  pins of band registers, in the quality engine and in the partition; the
+  pass then routes again in a new session, which costs about five minutes a
+  pass. The cause was not found. While the new session routes, the pass's own
+  session keeps its memory (about 8 to 12 GB at the top). When that session
+  fails too, the fallback routes every net from a new global route, which
+  leaves the pass's repairs timed on old wires: in a working-build run of
+  `368ef5a` the next FF pass then found hold at -30.5 ps, added 543 hold
+  buffers and could not legalize one of them in the quality engine's rows
   (DPL-0036);
+- the ECO's setup repair could not read the wires of one net in the run of
+  `1fcf91a` (RSZ-0074). The cause inside the resizer was not found; the ECO
+  now routes such a net again and repairs without buffer removal, which was
+  tried on that one database only;
 - the ECO's estimate of where the partitions' registers sit (clock pin plus
-  the views' insertion) and the clock report of the final layout differ by
-  about 25 ps at SS, unexplained;
-- flat timing passes with little margin: +3.6 ps of setup at SS (`hit_hash_b`
-  into `u_partition2`) and +3.9 ps of hold at FF.
+  the views' insertion) was about 18 ps later than the clock report of the
+  final layout at SS in the run of `368ef5a`. About 13 ps of it is explained
+  by reasoning: the estimate takes the partition pin's late arrival (5 % OCV
+  on about 266 ps) and the views' midpoint insertion, where the top's own
+  registers are counted at their midpoint. The flow was not changed;
+- flat timing passes with little margin: +0.7 ps of setup at SS
+  (`hit_hash_a[78]` into `u_partition2`) and +3.4 ps of hold at FF in the
+  release run, and the top's own setup margin is +3.8 ps.
 
-The RTL was frozen at commit `b1d43e4`. One change followed, with its reason
-from flat timing and a review: commit `d8b9693` writes every push of the
-result FIFO into the free entry at its write pointer, so that `result_ready`
-no longer reaches a clock gate's enable. The rebank of the member table is
-summarized in the rebank note (`doc/rebank_note.rst`).
+The RTL was frozen at commit `b1d43e4`. One change followed, for flat timing:
+commit `d8b9693` writes every push of the result FIFO into the free entry at
+its write pointer, so that `result_ready` no longer reaches a clock gate's
+enable. The rebank of the member table is summarized in the rebank note
+(`doc/rebank_note.rst`).
 
 `CANDIDATES` 2 and 3 are tested by `make check-candidates` (part of
 `make test`), which runs the partition alone against the reference model at
@@ -116,6 +126,7 @@ not contain. `build/` holds every result and is not committed.
 | `make gds-ecmp_partition views`, `make gds-ecmp_top` | each level to GDS, and the partition's views for the top |
 | `make handoff` | the hand-off views of both levels into `build/handoff/LEVEL/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC); fails on a missing or empty view |
 | `make signoff` | every level from synthesis to GDS, both sign-off runs and the project checks on the final layouts; hours, outside CI |
+| `make integration-figures` | the layout, clock, timing-view, scan, IR and power figures of the integration notes, from a finished `make signoff` and `make handoff`, into `build/integration_figures.txt`; fails on a missing or unreadable source, and lists the partition views' logs and the top's hand-off Liberty as absent when they are |
 
 The test command is `make test`. It runs the model and script tests under
 pytest, the sign-off's lock, design, bench, coverage and mutant checks at both
