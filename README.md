@@ -92,7 +92,8 @@ Open:
   tried on that one database only;
 - the ECO's estimate of where the partitions' registers sit (clock pin plus
   the views' insertion) was about 18 ps later than the clock report of the
-  final layout at SS in the run of `368ef5a`. About 13 ps of it is explained
+  final layout at SS in the run of `368ef5a`, and about 21 ps in the release
+run. About 13 ps of it is explained
   by reasoning: the estimate takes the partition pin's late arrival (5 % OCV
   on about 266 ps) and the views' midpoint insertion, where the top's own
   registers are counted at their midpoint. The flow was not changed;
