@@ -93,10 +93,10 @@ Open:
 - the ECO's estimate of where the partitions' registers sit (clock pin plus
   the views' insertion) was about 18 ps later than the clock report of the
   final layout at SS in the run of `368ef5a`, and about 21 ps in the release
-run. About 13 ps of it is explained
-  by reasoning: the estimate takes the partition pin's late arrival (5 % OCV
-  on about 266 ps) and the views' midpoint insertion, where the top's own
-  registers are counted at their midpoint. The flow was not changed;
+  run. About 13 ps of it is explained by reasoning: the estimate takes the
+  partition pin's late arrival (5 % OCV on about 266 ps) and the views'
+  midpoint insertion, where the top's own registers are counted at their
+  midpoint. The flow was not changed;
 - flat timing passes with little margin: +0.7 ps of setup at SS
   (`hit_hash_a[78]` into `u_partition2`) and +3.4 ps of hold at FF in the
   release run, and the top's own setup margin is +3.8 ps.
