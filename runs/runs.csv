@@ -104,3 +104,5 @@ r01_release_43e0838_partition,2026-12-22,43e0838,ecmp_partition,signoff,7.3,0.0,
 r01_release_43e0838_top,2026-12-22,43e0838,ecmp_top,signoff,3.8,0.0,17.3,0,0,2718.9,21396
 r01_release_43e0838_flat_func_ss,2026-12-22,43e0838,ecmp_top,flat,0.7,0.0,25.4,,,,
 r01_release_43e0838_flat_func_ff,2026-12-22,43e0838,ecmp_top,flat,138.7,0.0,3.4,,,,
+t09_build_A_43e0838_partition,2026-12-22,43e0838,ecmp_partition,6_final,6.2,0.0,10.0,0,0,2289.9,17345
+t09_build_B_43e0838_partition,2026-12-22,43e0838,ecmp_partition,6_final,7.8,0.0,10.0,0,0,2290.6,17347

@@ -69,10 +69,31 @@ Release 1.0 is commit `43e0838`. The commits after it change only documents
 and run records. An earlier clean-checkout run of commit `368ef5a` also gave
 SIGNOFF PASS at both levels (record *make signoff from a clean checkout*);
 its figures differ from the release run's by up to 13 ps of setup at the top
-(+17.0 against +3.8 ps), because the flow is not bit-repeatable and the ECO
-passes took other paths. The first clean run meant for the release, of commit
+(+17.0 against +3.8 ps), because the ECO passes took other paths. The first clean run meant for the release, of commit
 `1fcf91a`, stopped in the top's last ECO pass on RSZ-0074, which commit
 `43e0838` handles (record *Top: ECO setup repair stopped by RSZ-0074*).
+
+Release 1.0 did not rebuild to SIGNOFF PASS on another machine. A
+clean-checkout `make signoff` of `43e0838` there, with an empty `HOME`, gave
+SIGNOFF PASS for `ecmp_partition` and every project check passed, but
+`ecmp_top` failed `record`: hold 22.7 ps against 0.9 ps in
+`runs/signoff.csv`, which had not been recorded from a run of the release's
+flow (R3 gave 17.3 ps). Its setup figures differed from R3 by up to 12 ps
+(top +16.0 against +3.8 ps). Release 1.0 therefore stands for that one run,
+and a release 1.0.1 with its own recorded figures is not declared yet.
+
+Two builds are not equal even on one machine. Two clean builds of the
+partition of `43e0838` side by side on this machine gave equal synthesis,
+floorplan and placement databases and parted at the clock tree stage, where
+the tool's `optimize_mirroring` breaks ties between cells in an order that
+follows memory addresses. The same clock tree stage run five times on one
+placement gave four different databases, which differ only in the orientation
+of a few stacked buffers. From there every route differs: the two builds
+ended at +6.2 and +7.8 ps of partition setup on the flow's own extraction,
+and only one of them met DRT-1231 in its ECO (record *Two builds of the
+release commit on one machine*). The flow still runs that step in detailed
+placement and in the clock tree stage, and the spread at the top was not
+measured on this machine.
 
 Open:
 
