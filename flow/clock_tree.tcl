@@ -36,7 +36,7 @@ repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 20
 detailed_placement
-optimize_mirroring
+mirror_cells
 check_placement -verbose
 global_connect
 estimate_parasitics -placement

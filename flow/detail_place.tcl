@@ -23,7 +23,7 @@ repair_design
 # Legalize
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
-optimize_mirroring
+mirror_cells
 global_connect
 check_placement -verbose
 estimate_parasitics -placement

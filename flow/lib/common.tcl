@@ -124,3 +124,71 @@ proc report_cells {stage} {
     close $handle
 }
 source flow/lib/scan.tcl
+
+# Mirror each cell whose flip does not lengthen its nets, as optimize_mirroring does, taking the
+# nets from the longest down and breaking ties by name. The tool orders its ties by memory address,
+# so one clock tree stage run five times on one placement gave four different layouts.
+proc mirror_cells {} {
+    set block [ord::get_db_block]
+    set nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} continue
+        set box [$net getTermBBox]
+        lappend nets [list [expr {[$box dx] + [$box dy]}] [$net getName] $net]
+    }
+    set nets [lsort -index 1 $nets]
+    set nets [lsort -integer -decreasing -index 0 $nets]
+
+    # Take the cells with a pin on the edge of a net's box
+    set candidates [dict create]
+    foreach entry $nets {
+        set net [lindex $entry 2]
+        set box [$net getTermBBox]
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {[dict exists $candidates [$inst getName]]} continue
+            if {![[$inst getMaster] isCore] || [$inst getPlacementStatus] ni {PLACED SUGGESTED}} continue
+            set pin [$term getBBox]
+            set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            if {$x == [$box xMin] || $x == [$box xMax] || $y == [$box yMin] || $y == [$box yMax]} {
+                dict set candidates [$inst getName] $inst
+            }
+        }
+    }
+
+    # Flip each candidate, and flip it back when its nets grow
+    set flip {R0 MY MY R0 MX R180 R180 MX}
+    set mirrored 0
+    dict for {name inst} $candidates {
+        set before [cell_net_length $inst]
+        set orient [$inst getOrient]
+        $inst setLocationOrient [dict get $flip $orient]
+        if {[cell_net_length $inst] > $before} {
+            $inst setLocationOrient $orient
+        } else {
+            incr mirrored
+        }
+    }
+    set before 0
+    set after 0
+    foreach entry $nets {
+        set box [[lindex $entry 2] getTermBBox]
+        incr before [lindex $entry 0]
+        incr after [expr {[$box dx] + [$box dy]}]
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    puts [format "flow: mirrored %d of %d candidate cells, half-perimeter wire length %.1f to %.1f um" \
+        $mirrored [dict size $candidates] [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
+}
+
+proc cell_net_length {inst} {
+    set length 0
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 100} continue
+        set box [$net getTermBBox]
+        incr length [expr {[$box dx] + [$box dy]}]
+    }
+    return $length
+}
