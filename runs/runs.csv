@@ -106,3 +106,5 @@ r01_release_43e0838_flat_func_ss,2026-12-22,43e0838,ecmp_top,flat,0.7,0.0,25.4,,
 r01_release_43e0838_flat_func_ff,2026-12-22,43e0838,ecmp_top,flat,138.7,0.0,3.4,,,,
 t09_build_A_43e0838_partition,2026-12-22,43e0838,ecmp_partition,6_final,6.2,0.0,10.0,0,0,2289.9,17345
 t09_build_B_43e0838_partition,2026-12-22,43e0838,ecmp_partition,6_final,7.8,0.0,10.0,0,0,2290.6,17347
+t10_build_A2_03fd40b_partition,2026-12-22,03fd40b,ecmp_partition,6_final,16.2,0.0,9.9,0,0,2287.2,17305
+t10_build_B2_03fd40b_partition,2026-12-22,03fd40b,ecmp_partition,6_final,16.2,0.0,9.9,0,0,2287.2,17305

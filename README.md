@@ -91,9 +91,13 @@ placement gave four different databases, which differ only in the orientation
 of a few stacked buffers. From there every route differs: the two builds
 ended at +6.2 and +7.8 ps of partition setup on the flow's own extraction,
 and only one of them met DRT-1231 in its ECO (record *Two builds of the
-release commit on one machine*). The flow still runs that step in detailed
-placement and in the clock tree stage, and the spread at the top was not
-measured on this machine.
+release commit on one machine*). Commit `03fd40b` mirrors cells in name order
+with the flow's own `mirror_cells` instead. Two clean builds of its partition
+then gave equal databases at every stage, equal netlists and equal views, and
+differ only in the dates inside the SPEF and GDS (+16.2 ps setup and +9.9 ps
+hold on the flow's own extraction, record *Repeatable mirroring: two equal
+builds of the partition*). The top of `03fd40b` was not built and no sign-off
+ran on it, so the spread at the top and release 1.0.1 remain open.
 
 Open:
 
