@@ -132,9 +132,10 @@ proc mirror_cells {} {
     set block [ord::get_db_block]
     set nets {}
     foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} continue
-        set box [$net getTermBBox]
-        lappend nets [list [expr {[$box dx] + [$box dy]}] [$net getName] $net]
+        set length [mirror_net_length $net]
+        if {$length ne ""} {
+            lappend nets [list $length [$net getName] $net]
+        }
     }
     set nets [lsort -index 1 $nets]
     set nets [lsort -integer -decreasing -index 0 $nets]
@@ -173,22 +174,32 @@ proc mirror_cells {} {
     set before 0
     set after 0
     foreach entry $nets {
-        set box [[lindex $entry 2] getTermBBox]
         incr before [lindex $entry 0]
-        incr after [expr {[$box dx] + [$box dy]}]
+        incr after [mirror_net_length [lindex $entry 2]]
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     puts [format "flow: mirrored %d of %d candidate cells, half-perimeter wire length %.1f to %.1f um" \
         $mirrored [dict size $candidates] [expr {double($before) / $dbu}] [expr {double($after) / $dbu}]]
 }
 
+# Half-perimeter of a net's pins, or nothing for supplies and nets of more than 100 pins
+proc mirror_net_length {net} {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial] || [llength [$net getITerms]] > 100} {
+        return ""
+    }
+    set box [$net getTermBBox]
+    return [expr {[$box dx] + [$box dy]}]
+}
+
 proc cell_net_length {inst} {
     set length 0
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] > 100} continue
-        set box [$net getTermBBox]
-        incr length [expr {[$box dx] + [$box dy]}]
+        if {$net eq "NULL"} continue
+        set net_length [mirror_net_length $net]
+        if {$net_length ne ""} {
+            incr length $net_length
+        }
     }
     return $length
 }
