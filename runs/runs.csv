@@ -108,3 +108,7 @@ t09_build_A_43e0838_partition,2026-12-22,43e0838,ecmp_partition,6_final,6.2,0.0,
 t09_build_B_43e0838_partition,2026-12-22,43e0838,ecmp_partition,6_final,7.8,0.0,10.0,0,0,2290.6,17347
 t10_build_A2_03fd40b_partition,2026-12-22,03fd40b,ecmp_partition,6_final,16.2,0.0,9.9,0,0,2287.2,17305
 t10_build_B2_03fd40b_partition,2026-12-22,03fd40b,ecmp_partition,6_final,16.2,0.0,9.9,0,0,2287.2,17305
+t12_run_A_8832371_partition,2026-12-22,8832371,ecmp_partition,signoff,15.2,0.0,9.9,0,0,2287.2,17305
+t12_run_A_8832371_top,2026-12-22,8832371,ecmp_top,signoff,17.7,0.0,15.7,0,0,2728.8,21506
+t12_run_A_8832371_flat_func_ss,2026-12-22,8832371,ecmp_top,flat,8.2,0.0,25.7,,,,
+t12_run_A_8832371_flat_func_ff,2026-12-22,8832371,ecmp_top,flat,150.1,0.0,-7.6,,,,

@@ -82,35 +82,56 @@ flow (R3 gave 17.3 ps). Its setup figures differed from R3 by up to 12 ps
 (top +16.0 against +3.8 ps). Release 1.0 therefore stands for that one run,
 and a release 1.0.1 with its own recorded figures is not declared yet.
 
-Two builds are not equal even on one machine. Two clean builds of the
-partition of `43e0838` side by side on this machine gave equal synthesis,
+Two builds of the release commit were not equal even on one machine. Two
+clean builds of the partition of `43e0838` side by side gave equal synthesis,
 floorplan and placement databases and parted at the clock tree stage, where
 the tool's `optimize_mirroring` breaks ties between cells in an order that
-follows memory addresses. The same clock tree stage run five times on one
-placement gave four different databases, which differ only in the orientation
-of a few stacked buffers. From there every route differs: the two builds
-ended at +6.2 and +7.8 ps of partition setup on the flow's own extraction,
-and only one of them met DRT-1231 in its ECO (record *Two builds of the
-release commit on one machine*). Commit `03fd40b` mirrors cells in name order
-with the flow's own `mirror_cells` instead. Two clean builds of its partition
-then gave equal databases at every stage, equal netlists and equal views, and
-differ only in the dates inside the SPEF and GDS (+16.2 ps setup and +9.9 ps
-hold on the flow's own extraction, record *Repeatable mirroring: two equal
-builds of the partition*). The top of `03fd40b` was not built and no sign-off
-ran on it, so the spread at the top and release 1.0.1 remain open.
+follows memory addresses; from there every route differed, and only one of
+the two builds met DRT-1231 in its ECO (record *Two builds of the release
+commit on one machine*). Commit `03fd40b` mirrors cells in name order with
+the flow's own `mirror_cells` instead (record *Repeatable mirroring: two
+equal builds of the partition*). Two clean full builds of commit `8832371`
+on one machine then gave byte-equal databases, netlists and views at every
+stage of both levels, the top's five ECO passes included; only the date
+inside each SPEF differs (record *Two full builds of 8832371, and the top's
+clock slew*). No spread between builds remains on this machine. The
+partition's figures also equal those of the builds of `03fd40b` on the
+machine used before, which has since been replaced, so its outputs could not
+be compared byte for byte.
+
+Release 1.0.1 is not declared. In the `make signoff` of `8832371` (run A,
+exit status 2) the partition gave SIGNOFF PASS (+15.2 ps setup, +9.9 ps hold)
+and the top passed every check but `clocks`: 11 clock pins of quality engine
+port registers read up to 64.4 ps of slew at TT, over the 60 ps target. The
+top's setup and hold were +17.7 and +15.7 ps. Flat timing at FF missed hold by
+7.6 ps, from `core_rst_n` into `core_reset_n_reg`, in both modes; scan shift,
+the clock report and the floorplan check passed. The slew miss comes from the
+top's clock tree stage, which hung port registers on leaves up to 60 um away
+and stretched four leaves to 62 to 67 um. Commit `217f670` keeps each such
+leaf within the tree builder's 40 um cluster diameter; its clock tree stage
+gives no register leaf wider than 54.7 um, at unchanged setup and hold, and
+its full top build (run C) is given in the same record. `runs/signoff.csv`
+still holds release 1.0's figures.
+
+Why DRT-1231 arises, as read in the router's source, and what was run to find
+its cause, is in record *DRT-1231 in the ECO's route: where the router raises
+it*. No build of the current flow has met it.
 
 Open:
 
+- the top's clock slew at TT (64.4 ps against 60 ps) and the flat hold at FF
+  (-7.6 ps) in the sign-off of `8832371`, above;
 - the ECO's route can stop on a pin without access (DRT-1231) at scan enable
-  pins of band registers, in the quality engine and in the partition; the
-  pass then routes again in a new session, which costs about five minutes a
-  pass. The cause was not found. While the new session routes, the pass's own
-  session keeps its memory (about 8 to 12 GB at the top). When that session
-  fails too, the fallback routes every net from a new global route, which
-  leaves the pass's repairs timed on old wires: in a working-build run of
-  `368ef5a` the next FF pass then found hold at -30.5 ps, added 543 hold
-  buffers and could not legalize one of them in the quality engine's rows
-  (DPL-0036);
+  pins of band registers, in the quality engine and in the partition; the pass
+  then routes again in a new session, which costs about five minutes a pass.
+  Where the router raises it was read, but no failing pin could be examined in
+  this machine's builds, and no placement fix was made. While the new session
+  routes, the pass's own session keeps its memory (about 8 to 12 GB at the
+  top). When that session fails too, the fallback routes every net from a new
+  global route, which leaves the pass's repairs timed on old wires: in a
+  working-build run of `368ef5a` the next FF pass then found hold at -30.5 ps,
+  added 543 hold buffers and could not legalize one of them in the quality
+  engine's rows (DPL-0036);
 - the ECO's setup repair could not read the wires of one net in the run of
   `1fcf91a` (RSZ-0074). The cause inside the resizer was not found; the ECO
   now routes such a net again and repairs without buffer removal, which was
