@@ -166,7 +166,39 @@ constraints and the partition views, passed hold at +15.7 ps. Why the two
 analyses take the port's clock so far apart on this path was not traced.
 R3's flat hold at FF was +3.4 ps on another path.
 
+Noted
+-----
+
+- The partition's IR drop on VDD rose from 0.323 % in R3 to 0.46 % (at most
+  0.5 %), at ``clkbuf_leaf_0_core_clk``. Its cause was not read.
+- The views' stamp hashes the partition's SPEF, whose ``*DATE`` line changes
+  in every run, so the views are written again after every final stage, with
+  equal content.
+
 Run C
 -----
 
-Not finished when this record was written.
+Run C (from 23:27) took the top of ``217f670`` from the clock tree
+stage on, on copies of run A's partition build and top placement: the
+Makefile's content stamps found every earlier stage unchanged and rebuilt only
+``4_cts`` and what follows. Its ``4_cts.odb`` equals the trial's. Its global
+route had no overflow, its detailed route no violation, and its ECO was in its
+second of five passes when this record was written, so its final figures, its
+sign-off and the project checks on it are not given here.
+
+The clock slew at TT was read early, on the database after the ECO's first
+pass, which holds the tree and the leaf balancing, with that pass's own
+extraction (``5_3_eco_p1_ff_before.spef``), by an STA at TT with the kit's TT
+Liberty and the partition's TT view. The same reading on run A matches its
+sign-off to within 1 ps, so it serves as an estimate:
+
+::
+
+   run A (8832371): 12 clock pins above 55 ps, worst u_load.value[8]_reg/CLK 63.6 ps  (sign-off: 64.4 ps)
+   run C (217f670):  0 clock pins above 55 ps, worst u_depth.port[5]_reg/CLK 49.1 ps,
+                     the quality SRAMs' clock pins 49.6 ps
+
+This is an estimate before the hold and setup passes and the final stage, not a
+sign-off figure. Only the first ECO pass has the clock check (the leaf
+balancing); the later passes repair data paths, and their reroutes can change
+the clock wires' neighbours and so their coupling.

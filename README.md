@@ -109,9 +109,12 @@ the clock report and the floorplan check passed. The slew miss comes from the
 top's clock tree stage, which hung port registers on leaves up to 60 um away
 and stretched four leaves to 62 to 67 um. Commit `217f670` keeps each such
 leaf within the tree builder's 40 um cluster diameter; its clock tree stage
-gives no register leaf wider than 54.7 um, at unchanged setup and hold, and
-its full top build (run C) is given in the same record. `runs/signoff.csv`
-still holds release 1.0's figures.
+gives no register leaf wider than 54.7 um, at unchanged setup and hold. In
+its top build (run C), read after the ECO's first pass with that pass's own
+extraction, no register clock pin is above 49.1 ps at TT (the same reading
+gave 63.6 ps on run A); run C's sign-off had not run when this was written,
+so the fix is not yet shown at sign-off (same record). The flat hold miss is
+not addressed. `runs/signoff.csv` still holds release 1.0's figures.
 
 Why DRT-1231 arises, as read in the router's source, and what was run to find
 its cause, is in record *DRT-1231 in the ECO's route: where the router raises
