@@ -2,11 +2,8 @@
 
 # Hang a clock gate or register that stays early or late on the net of its own clock nearby whose
 # arrival suits the given corners best. The tree's chains scale unlike a gate's own tree, and a
-# register that shares a gate's early net misses the port skew target. With a width given, a net
-# is left out when the pin would stretch its sinks' box past that half-perimeter in um: port
-# registers hung up to 60 um from their leaves' sinks gave two leaves 62 and 67 um boxes and
-# 64.4 ps of clock slew at TT, over the 60 ps target.
-proc hang_on_nearby_net {gate lates reach {width ""}} {
+# register that shares a gate's early net misses the port skew target.
+proc hang_on_nearby_net {gate lates reach} {
     lassign [$gate getLocation] gate_x gate_y
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set term [$gate findITerm CLK]
@@ -14,10 +11,8 @@ proc hang_on_nearby_net {gate lates reach {width ""}} {
     set now [clock_pin_arrival [get_pins [$gate getName]/CLK]]
     set best ""
     set best_error [tcl::mathfunc::max {*}[lmap late [dict values $lates] {expr {abs($late)}}]]
-    lassign [$term getAvgXY] found pin_x pin_y
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getSigType] ne "CLOCK" || [clock_gate_above $net] ne $domain} continue
-        if {$width ne "" && [clock_sink_box_width $net $pin_x $pin_y] > $width * $dbu} continue
         foreach driver [$net getITerms] {
             if {![$driver isOutputSignal] || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
             lassign [[$driver getInst] getLocation] x y
@@ -43,19 +38,6 @@ proc hang_on_nearby_net {gate lates reach {width ""}} {
         $term connect $best
         puts [format "clock: %s hung on %s, %.1f ps from the wanted arrival" [$gate getName] [$best getName] $best_error]
     }
-}
-
-# Half-perimeter of the box of a clock net's sink pins with one more pin at x y, in database units
-proc clock_sink_box_width {net x y} {
-    set xs [list $x]
-    set ys [list $y]
-    foreach term [$net getITerms] {
-        if {[$term isOutputSignal]} continue
-        lassign [$term getAvgXY] found term_x term_y
-        lappend xs $term_x
-        lappend ys $term_y
-    }
-    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
 }
 
 # Take the partition insertion at SS from the routed partition's own clock report
@@ -163,7 +145,7 @@ foreach inst $port_registers pin $port_clock_pins {
     set arrival [clock_pin_arrival $pin]
     set lates [dict map {corner target} $targets {expr {[::tcl::mathop::+ {*}[dict get $arrival $corner]] / 2 - $target}}]
     if {[tcl::mathfunc::max {*}[lmap late [dict values $lates] {expr {abs($late)}}]] > 25.0} {
-        hang_on_nearby_net $inst $lates 60.0 $cts_cluster_diameter
+        hang_on_nearby_net $inst $lates 60.0
         estimate_parasitics -placement
         sta::worst_slack_cmd max
     }

@@ -456,10 +456,6 @@ proc block_registers {report} {
 # registers, which the port budgets count from. The buffers go in front of the pin's own clock buffer.
 # With no estimate given, the session's parasitics (an extraction) stay as they are. Given the
 # number of a block's own registers, the mean counts those of every block too.
-# The pin counts midway between its early and late arrival, as the registers do. Its late arrival
-# alone (5 % above the midpoint on about 266 ps) left the partitions' registers about 13 ps earlier
-# than estimated. Flat timing counts the port budgets from a mean that holds them, so the top's
-# input paths read worse there than in the top's own sign-off.
 proc balance_block_clock_pins {master insertion corner early late delay_cell estimate {block_registers 0}} {
     set block [ord::get_db_block]
     set registers {}
@@ -478,7 +474,7 @@ proc balance_block_clock_pins {master insertion corner early late delay_cell est
         set count [llength $registers]
         foreach inst [$block getInsts] {
             if {[[$inst getMaster] getName] ne $master} continue
-            set arrival [mean_clock_arrival_at [get_pins [$inst getName]/core_clk] $corner]
+            set arrival [lindex [dict get [clock_pin_arrival [get_pins [$inst getName]/core_clk]] $corner] 1]
             set sum [expr {$sum + $block_registers * ($arrival + $insertion)}]
             incr count $block_registers
         }
@@ -491,7 +487,7 @@ proc balance_block_clock_pins {master insertion corner early late delay_cell est
         set added 0
         set removed 0
         for {set step 0} {1} {incr step} {
-            set offset [expr {[mean_clock_arrival_at [get_pins $name/core_clk] $corner] + $insertion - $mean}]
+            set offset [expr {[lindex [dict get [clock_pin_arrival [get_pins $name/core_clk]] $corner] 1] + $insertion - $mean}]
             if {$step == 8} break
             set clock_buffer [[[[$inst findITerm core_clk] getNet] getFirstOutput] getInst]
             set input [$clock_buffer findITerm A]

@@ -71,15 +71,13 @@ proc eco_balance_register_leaves {corner window delay_cell excluded_gates} {
 # from its global route, which the global router leaves out for a net that has wires. In the last
 # pass of a clean run of 1fcf91a it could not read the wires of one net and stopped (RSZ-0074)
 # with its route reaching only the load beside the driver. Take that net's wires off, route it
-# globally, and repair again.
-# Buffers are never removed here. Removing one merges the routes of its two nets, and the global
-# router found no route segment at the pin position (GRT-0703) in the top's second SS pass of both
-# builds of ffebaed. A retry after RSZ-0074 in 1fcf91a crashed in buffer removal too (signal 11).
+# globally, and repair again. Without buffer removal, because the next attempt crashed in it.
 proc eco_repair_setup {setup_margin rerouted_variable} {
     upvar 1 $rerouted_variable rerouted
     set block [ord::get_db_block]
+    set options {}
     for {set attempt 1} {1} {incr attempt} {
-        if {![catch {tee -variable log [list repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_buffer_removal]} message]} {
+        if {![catch {tee -variable log [list repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning {*}$options]} message]} {
             return
         }
         if {$attempt == 5 || ![regexp {RSZ-0074\] .* and net '([^']+)'} $log -> name]} {
@@ -101,6 +99,7 @@ proc eco_repair_setup {setup_margin rerouted_variable} {
         global_route
         global_route -start_incremental
         lappend rerouted $net
+        set options -skip_buffer_removal
         puts "eco: setup repair stopped on [$net getName], whose wires it could not read, so the net is routed again"
     }
 }
