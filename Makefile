@@ -127,7 +127,7 @@ gds-$(1): build/$(1)/6_final.gds
 endef
 
 VIEWS := build/ecmp_partition/views
-BLOCK_VIEWS_ecmp_top := $(VIEWS)/ecmp_partition.lef $(VIEWS)/ecmp_partition_ss.lib $(VIEWS)/ecmp_partition_ff.lib
+BLOCK_VIEWS_ecmp_top := $(VIEWS)/ecmp_partition.lef $(VIEWS)/ecmp_partition_ss.lib $(VIEWS)/ecmp_partition_ff.lib $(VIEWS)/ecmp_partition_tt.lib
 BLOCK_LEF_ecmp_top := $(VIEWS)/ecmp_partition.lef
 BLOCK_GDS_ecmp_top := build/ecmp_partition/6_final.gds
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

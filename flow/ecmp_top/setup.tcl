@@ -14,6 +14,7 @@ set ::block_lefs {build/ecmp_partition/views/ecmp_partition.lef}
 set ::block_libs {
     ss build/ecmp_partition/views/ecmp_partition_ss.lib
     ff build/ecmp_partition/views/ecmp_partition_ff.lib
+    tt build/ecmp_partition/views/ecmp_partition_tt.lib
 }
 
 # Floorplan
@@ -92,7 +93,9 @@ set route_threads 8
 # select nets past the slew limit (0.329 ns), the first setup pass left -3.8 ps on extraction,
 # and hold at SS came out at -0.7 ps from scan_in into a partition, whose hold check at SS
 # (132.5 ps) is the largest of its inputs.
-set eco_passes {{ss clock} {ff hold} {ss setup} {ff hold} {ss {setup hold design}}}
+# Two passes follow on the closed layout. One upsizes clock drivers at TT, where the clock slew
+# limit applies. The other delays input paths at FF against the mean that flat timing uses.
+set eco_passes {{ss clock} {ff hold} {ss setup} {ff hold} {ss {setup hold design}} {tt clock_slew} {ff port_hold}}
 # The resizer times the nets that it changes by estimates, not the extraction (it reported +15.4 ps
 # where the next extraction read -3.8 ps on the quality engine), so setup is repaired with margin
 set eco_setup_margin 15
@@ -106,4 +109,9 @@ set eco_hold_buffer_percent 20
 set eco_leaf_window 25.0
 set eco_leaf_delay_cell BUFx2_ASAP7_75t_L
 set eco_leaf_excluded_gates {u_clock_divider.u_clock_gate.u_icg}
+# The clock slew limit is 60 ps at TT. The extraction after the leaf's new route can read a few ps more.
+set eco_clock_slew_limit 55.0
+set eco_clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set eco_port_hold_delay_cell BUFx2_ASAP7_75t_R
+set eco_port_hold_inputs {hit_* result_ready load_sample_* depth_sample_* core_rst_n cfg_phase scan_in}
 set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -67,6 +67,103 @@ proc eco_balance_register_leaves {corner window delay_cell excluded_gates} {
     puts "eco: [dict size $leaves] register leaves, $delayed delayed by $added buffers"
 }
 
+# Upsize the driver of each clock net whose sinks read more slew than the limit, one size at a time.
+# Port registers hung on nearby leaves stretch a few leaves past the tree builder's cluster diameter,
+# and their farthest clock pins read up to 64.4 ps at TT in the sign-off of 8832371.
+proc eco_upsize_clock_drivers {limit sizes} {
+    set block [ord::get_db_block]
+    set upsized 0
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "CLOCK"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        set inst [$driver getInst]
+        set size [lsearch -exact $sizes [[$inst getMaster] getName]]
+        if {$size < 0} continue
+        set sinks {}
+        foreach term [$net getITerms] {
+            if {[$term getIoType] eq "INPUT"} {
+                lappend sinks [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
+            }
+        }
+        set before [clock_sink_slew $sinks]
+        set worst $before
+        while {$worst > $limit && $size < [llength $sizes] - 1} {
+            incr size
+            replace_cell [get_cells [$inst getName]] [lindex $sizes $size]
+            set worst [clock_sink_slew $sinks]
+        }
+        if {$worst != $before} {
+            puts [format "eco: %s now %s, clock slew %.1f ps, was %.1f ps" [$inst getName] [lindex $sizes $size] $worst $before]
+            incr upsized
+        }
+    }
+    puts "eco: $upsized clock drivers upsized for a slew of at most $limit ps"
+}
+
+proc clock_sink_slew {pins} {
+    sta::worst_slack_cmd max
+    set worst 0.0
+    foreach pin $pins {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
+}
+
+# Delay the paths from the given inputs into the top's own registers until their hold holds the
+# margin against the mean clock arrival of every register, the partitions' included, which flat
+# timing counts the port budgets from. The top's constraints count from its own registers alone,
+# which sit later, so flat timing read -7.6 ps at FF on core_rst_n where the top's sign-off passed.
+# A partition counts at the midpoint of its clock pin's early and late arrival plus the mean
+# insertion of its own registers.
+proc eco_repair_port_hold {corner margin delay_cell inputs} {
+    set block [ord::get_db_block]
+    sta::worst_slack_cmd max
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            lappend registers [get_pins [$inst getName]/CLK]
+        }
+    }
+    set top_mean [mean_clock_arrival_at $registers $corner]
+    set report [string map [list views_ss_ views_${corner}_] $::partition_clock_report]
+    set partition [block_registers $report]
+    set sum [expr {$top_mean * [llength $registers]}]
+    set count [llength $registers]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "ecmp_partition"} continue
+        set arrival [mean_clock_arrival_at [get_pins [$inst getName]/core_clk] $corner]
+        set sum [expr {$sum + [dict get $partition count] * ($arrival + [dict get $partition insertion])}]
+        incr count [dict get $partition count]
+    }
+    set offset [expr {max(0.0, $top_mean - $sum / $count)}]
+    set target [expr {$margin + $offset}]
+    puts [format "eco: mean clock arrival at %s %.1f ps over the top's registers, %.1f ps with the partitions', so input hold is repaired to %.1f ps" \
+        $corner $top_mean [expr {$sum / $count}] $target]
+
+    set delayed 0
+    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+        set pin [$path pin]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+        set start [get_property $path startpoint]
+        set slack [get_property $path slack]
+        set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_[get_name $pin]
+        set added 0
+        while {$slack < $target && $added < 6} {
+            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+                -buffer_name ${label}_port_hold_$added -net_name ${label}_port_hold_$added]
+            [sta::sta_to_db_inst $buffer] setLocation {*}[$inst getLocation]
+            incr added
+            sta::worst_slack_cmd max
+            set slack [get_property [lindex [find_timing_paths -from $start -to $pin -path_delay min] 0] slack]
+        }
+        puts [format "eco: %s delayed by %d buffers, hold %.1f ps from %s" [get_full_name $pin] $added $slack [get_full_name $start]]
+        incr delayed
+    }
+    puts "eco: $delayed input paths delayed"
+}
+
 # Repair setup. On a routed layout the resizer builds a net's buffer tree from its wires, or else
 # from its global route, which the global router leaves out for a net that has wires. In the last
 # pass of a clean run of 1fcf91a it could not read the wires of one net and stopped (RSZ-0074)
@@ -156,6 +253,12 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     }
     if {"hold" in $checks} {
         repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::eco_hold_buffer_percent
+    }
+    if {"clock_slew" in $checks} {
+        eco_upsize_clock_drivers $::eco_clock_slew_limit $::eco_clock_driver_sizes
+    }
+    if {"port_hold" in $checks} {
+        eco_repair_port_hold [lindex $::loaded_corners 0] $hold_margin $::eco_port_hold_delay_cell $::eco_port_hold_inputs
     }
 
     # Legalize with the unchanged cells locked, so that only new and resized cells move
