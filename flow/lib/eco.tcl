@@ -80,12 +80,16 @@ proc eco_upsize_clock_drivers {limit sizes} {
         set inst [$driver getInst]
         set size [lsearch -exact $sizes [[$inst getMaster] getName]]
         if {$size < 0} continue
+        # Judge the clock pins of registers and macros only. The trunk's long wires reach
+        # buffer inputs at up to 300 ps, which a larger driver hardly changes.
         set sinks {}
         foreach term [$net getITerms] {
-            if {[$term getIoType] eq "INPUT"} {
+            set master [[$term getInst] getMaster]
+            if {[$term getIoType] eq "INPUT" && ([$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]])} {
                 lappend sinks [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]]
             }
         }
+        if {![llength $sinks]} continue
         set before [clock_sink_slew $sinks]
         set worst $before
         while {$worst > $limit && $size < [llength $sizes] - 1} {
