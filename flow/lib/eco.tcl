@@ -145,13 +145,16 @@ proc eco_repair_port_hold {corner margin delay_cell inputs} {
     puts [format "eco: mean clock arrival at %s %.1f ps over the top's registers, %.1f ps with the partitions', so input hold is repaired to %.1f ps" \
         $corner $top_mean [expr {$sum / $count}] $target]
 
-    set delayed 0
+    # Take the endpoints first, because a new buffer invalidates the paths found before it
+    set endpoints {}
     foreach path [find_timing_paths -from [get_ports $inputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
-        set pin [$path pin]
+        lappend endpoints [list [$path pin] [get_property $path startpoint] [get_property $path slack]]
+    }
+    set delayed 0
+    foreach endpoint $endpoints {
+        lassign $endpoint pin start slack
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-        set start [get_property $path startpoint]
-        set slack [get_property $path slack]
         set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_[get_name $pin]
         set added 0
         while {$slack < $target && $added < 6} {
