@@ -113,5 +113,7 @@ set eco_leaf_excluded_gates {u_clock_divider.u_clock_gate.u_icg}
 set eco_clock_slew_limit 55.0
 set eco_clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_port_hold_delay_cell BUFx2_ASAP7_75t_R
-set eco_port_hold_inputs {hit_* result_ready load_sample_* depth_sample_* core_rst_n cfg_phase scan_in}
+# The control inputs only. Delayed at their registers, the sample inputs' paths into the quality
+# engine missed setup at SS by up to 29.2 ps, and the pass times FF alone.
+set eco_port_hold_inputs {core_rst_n cfg_phase scan_in}
 set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
