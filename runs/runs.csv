@@ -112,3 +112,14 @@ t12_run_A_8832371_partition,2026-12-22,8832371,ecmp_partition,signoff,15.2,0.0,9
 t12_run_A_8832371_top,2026-12-22,8832371,ecmp_top,signoff,17.7,0.0,15.7,0,0,2728.8,21506
 t12_run_A_8832371_flat_func_ss,2026-12-22,8832371,ecmp_top,flat,8.2,0.0,25.7,,,,
 t12_run_A_8832371_flat_func_ff,2026-12-22,8832371,ecmp_top,flat,150.1,0.0,-7.6,,,,
+t13_relA_ffebaed_top_eco_p2,2026-12-23,ffebaed,ecmp_top,5_3_eco_p2_ss_before,-39.3,-4335.9,9.9,,,,
+t13_relA_11d962c_top,2026-12-23,11d962c,ecmp_top,signoff_timing,-57.0,-2840.0,23.9,,,,
+t13_relA_11d962c_flat_func_ss,2026-12-23,11d962c,ecmp_top,flat,-57.0,-2918.2,25.7,,,,
+t13_relA_11d962c_flat_func_ff,2026-12-23,11d962c,ecmp_top,flat,157.5,0.0,7.6,,,,
+t13_relI_5b8f248_partition,2026-12-23,5b8f248,ecmp_partition,signoff,15.2,0.0,9.9,0,0,2287.2,17305
+t13_relI_5b8f248_top,2026-12-23,5b8f248,ecmp_top,signoff,-29.2,-79.2,15.2,0,0,2733.1,21561
+t13_relI_5b8f248_flat_func_ss,2026-12-23,5b8f248,ecmp_top,flat,-25.3,-53.5,25.7,,,,
+t13_relI_5b8f248_flat_func_ff,2026-12-23,5b8f248,ecmp_top,flat,150.2,0.0,3.9,,,,
+t13_trial_f61a3ab_top,2026-12-23,f61a3ab,ecmp_top,6_final,16.5,0.0,26.6,,,,
+t13_trial_f61a3ab_flat_func_ss,2026-12-23,f61a3ab,ecmp_top,flat,8.1,0.0,25.7,,,,
+t13_trial_f61a3ab_flat_func_ff,2026-12-23,f61a3ab,ecmp_top,flat,151.2,0.0,4.9,,,,

@@ -102,19 +102,30 @@ be compared byte for byte.
 Release 1.0.1 is not declared. In the `make signoff` of `8832371` (run A,
 exit status 2) the partition gave SIGNOFF PASS (+15.2 ps setup, +9.9 ps hold)
 and the top passed every check but `clocks`: 11 clock pins of quality engine
-port registers read up to 64.4 ps of slew at TT, over the 60 ps target. The
-top's setup and hold were +17.7 and +15.7 ps. Flat timing at FF missed hold by
-7.6 ps, from `core_rst_n` into `core_reset_n_reg`, in both modes; scan shift,
-the clock report and the floorplan check passed. The slew miss comes from the
-top's clock tree stage, which hung port registers on leaves up to 60 um away
-and stretched four leaves to 62 to 67 um. Commit `217f670` keeps each such
-leaf within the tree builder's 40 um cluster diameter; its clock tree stage
-gives no register leaf wider than 54.7 um, at unchanged setup and hold. In
-its top build (run C), read after the ECO's first pass with that pass's own
-extraction, no register clock pin is above 49.1 ps at TT (the same reading
-gave 63.6 ps on run A); run C's sign-off had not run when this was written,
-so the fix is not yet shown at sign-off (same record). The flat hold miss is
-not addressed. `runs/signoff.csv` still holds release 1.0's figures.
+port registers read up to 64.4 ps of slew at TT, over the 60 ps target. Flat
+timing at FF missed hold by 7.6 ps, from `core_rst_n` into `core_reset_n_reg`
+(record *Two full builds of 8832371, and the top's clock slew*).
+
+The builds that followed are in record *Release 1.0.1: the builds toward it*.
+Three changes to the clock tree, the partitions' clock pin balance and the
+ECO's setup repair (`217f670`, `ffebaed`, `11d962c`) each moved the ECO's path
+from its start, and their builds failed the top's sign-off in other places, so
+they were withdrawn. Commit `5b8f248` keeps the flow of `8832371` and adds two
+ECO passes on the closed layout: one upsizes a clock driver whose register
+pins read over 55 ps of slew at TT, and one delays input paths into the top's
+registers at FF until their hold holds the margin against the mean clock
+arrival of every register, the partitions' included, which is the mean that
+flat timing counts the port budgets from. Its two builds on this machine were
+byte-equal at every stage of both levels (only the dates inside the SPEF and
+GDS files differ), and their partition equals run A's. Its sign-off cured
+both misses (clock slew 55.4 ps, flat hold at FF +3.9 ps), but the delays on
+the sample inputs cost the quality engine's setup at SS: the top failed
+`slack` at -29.2 ps and, with it, `record`, and flat setup at SS read -25.3 ps.
+Every other check at both levels passed. Commit `f61a3ab` delays the control
+inputs alone; tried on that build's database before the last pass, it gave
++16.5 ps of setup at the final stage and flat timing of +8.1 ps setup at SS
+and +4.9 ps hold at FF. Its clean build and sign-off had not finished when
+this was written. `runs/signoff.csv` still holds release 1.0's figures.
 
 Why DRT-1231 arises, as read in the router's source, and what was run to find
 its cause, is in record *DRT-1231 in the ECO's route: where the router raises
@@ -122,8 +133,12 @@ it*. No build of the current flow has met it.
 
 Open:
 
-- the top's clock slew at TT (64.4 ps against 60 ps) and the flat hold at FF
-  (-7.6 ps) in the sign-off of `8832371`, above;
+- the sign-off of `f61a3ab` at both levels, a second build of it, the record
+  of its figures in `runs/signoff.csv`, `make handoff` and
+  `signoff run --release`;
+- the input hold pass times FF alone, so it cannot see what its buffers cost
+  at SS, and it leaves the data inputs alone. A data input whose flat hold
+  fell below zero would not be repaired;
 - the ECO's route can stop on a pin without access (DRT-1231) at scan enable
   pins of band registers, in the quality engine and in the partition; the pass
   then routes again in a new session, which costs about five minutes a pass.
@@ -145,10 +160,16 @@ Open:
   run. About 13 ps of it is explained by reasoning: the estimate takes the
   partition pin's late arrival (5 % OCV on about 266 ps) and the views'
   midpoint insertion, where the top's own registers are counted at their
-  midpoint. The flow was not changed;
+  midpoint. Counting the pin at its midpoint in the clock pin balance
+  (`ffebaed`) was withdrawn with the other two changes above; the input hold
+  pass counts it so in its own estimate;
 - flat timing passes with little margin: +0.7 ps of setup at SS
   (`hit_hash_a[78]` into `u_partition2`) and +3.4 ps of hold at FF in the
-  release run, and the top's own setup margin is +3.8 ps.
+  release run, and the top's own setup margin is +3.8 ps. In the trial of
+  `f61a3ab` flat hold at FF was +4.9 ps, into `u_partition3`;
+- the top's clock slew passes by upsizing two leaf drivers, which leaves
+  those leaves 62 to 67 um wide, and the sign-off of `5b8f248` read 55.4 ps
+  at TT against 60 ps.
 
 The RTL was frozen at commit `b1d43e4`. One change followed, for flat timing:
 commit `d8b9693` writes every push of the result FIFO into the free entry at
