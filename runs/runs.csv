@@ -123,3 +123,7 @@ t13_relI_5b8f248_flat_func_ff,2026-12-23,5b8f248,ecmp_top,flat,150.2,0.0,3.9,,,,
 t13_trial_f61a3ab_top,2026-12-23,f61a3ab,ecmp_top,6_final,16.5,0.0,26.6,,,,
 t13_trial_f61a3ab_flat_func_ss,2026-12-23,f61a3ab,ecmp_top,flat,8.1,0.0,25.7,,,,
 t13_trial_f61a3ab_flat_func_ff,2026-12-23,f61a3ab,ecmp_top,flat,151.2,0.0,4.9,,,,
+t13_relK_f61a3ab_partition,2026-12-23,f61a3ab,ecmp_partition,signoff,15.2,0.0,9.9,0,0,2287.2,17305
+t13_relK_f61a3ab_top,2026-12-23,f61a3ab,ecmp_top,signoff,16.5,0.0,15.4,0,0,2729.7,21514
+t13_relK_f61a3ab_flat_func_ss,2026-12-23,f61a3ab,ecmp_top,flat,8.1,0.0,25.7,,,,
+t13_relK_f61a3ab_flat_func_ff,2026-12-23,f61a3ab,ecmp_top,flat,151.2,0.0,4.9,,,,

@@ -214,12 +214,85 @@ Noted
 - Flat hold at FF stays thin (+3.9 ps in relI, +4.9 ps in the trial), on paths
   into the partitions.
 
-Run relK
---------
+Release build: relK of ``f61a3ab``
+----------------------------------
 
-Run relK builds ``f61a3ab`` from a clean clone as above, alone on the machine
-once the other builds were stopped. It had not finished when this record was
-written, so ``f61a3ab`` is not shown at sign-off here, and no second build of
-it was made. Its first six ECO passes should equal relI's, and its last pass
-and final stage the trial's; that comparison is for the record of its
-sign-off.
+Run relK built ``f61a3ab`` from a clean clone as above. A second clean build
+(relM) ran beside it and was stopped in the top's detailed route to give relK
+the machine; its partition equals relK's byte for byte (SPEF and GDS dates
+aside), and so do its top stages up to global route. relK's top equals relI's
+at every stage up to the sixth ECO pass, and its last pass and final stage
+(``5_3_eco.odb``, ``6_final.odb``, ``.def``, ``.v``) equal the trial of that
+pass on relI's database. No full second build of ``f61a3ab`` was run, so the
+two builds that show the flow repeatable are those of ``5b8f248``.
+
+The sign-off figures were recorded by ``signoff run NAME.toml --record`` at
+each level, in a checkout of ``f61a3ab`` on relK's build and beside its
+``make signoff``::
+
+   SIGNOFF PASS ecmp_partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS ecmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Commit ``151319b`` holds those figures in ``runs/signoff.csv`` and nothing
+else. relK's own ``make signoff`` (08:13, 2 h 40 min with
+other builds beside it for most of that time) ended with exit status 0,
+comparing with the figures of release 1.0 that ``runs/signoff.csv`` then
+held::
+
+   SIGNOFF PASS ecmp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   scan_shift: PASS ecmp_partition, 4 chains
+   scan_shift: PASS ecmp_top, 20 chains
+   flat_timing: func ss: setup WNS 8.1 ps, TNS 0.0 ps, hold WNS 25.7 ps, across partition edges setup 8.1 ps, hold 27.2 ps
+   flat_timing: func ff: setup WNS 151.2 ps, TNS 0.0 ps, hold WNS 4.9 ps, across partition edges setup 151.2 ps, hold 4.9 ps
+   flat_timing: shift ss: setup WNS 4778.5 ps, TNS 0.0 ps, hold WNS 25.7 ps, across partition edges setup 7508.1 ps, hold 27.2 ps
+   flat_timing: shift ff: setup WNS 4857.3 ps, TNS 0.0 ps, hold WNS 4.9 ps, across partition edges setup 7674.8 ps, hold 4.9 ps
+   clock_report: PASS ecmp_top ss, within 50.0 ps
+   clock_report: PASS ecmp_top ff, within 50.0 ps
+   check_floorplan: PASS ecmp_partition, 0 failures
+   check_floorplan: PASS ecmp_top, 0 failures
+
+The clock report and the floorplan check passed for the partition too. The
+layout pictures in ``doc/images`` other than the partition's placement were
+made from this build by ``make images routed-images``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``ecmp_partition``
+     - ``ecmp_top``
+   * - Setup at SS / hold at FF
+     - +15.2 / +9.9 ps
+     - +16.5 / +15.4 ps
+   * - Placed cells, cell area
+     - 17,305, 2,287.2 um2
+     - 21,514, 2,729.7 um2
+   * - Wire length
+     - 134,318 um
+     - 236,985 um
+   * - Clock slew at TT, port skew
+     - 34.4 ps, 21.7 ps
+     - 55.4 ps, 38.0 ps
+   * - IR drop VDD / VSS
+     - 0.46 / 0.237 % (at most 0.5)
+     - 1.50 / 1.79 % (at most 2.5)
+   * - Power
+     - 38.47 mW
+     - 166.22 mW
+   * - Coverage, lines / branches
+     - 100 / 100 %
+     - 99.4 / 99.6 %
+   * - Mutants, all / control
+     - 29 of 30 / 14 of 20
+     - 28 of 30 / 19 of 20
+
+In a checkout of ``151319b`` on relK's build, ``make handoff`` rebuilt no stage
+and ended with ``handoff: PASS, 22 views``. ``signoff run NAME.toml
+--release`` then gave, each into its own folder::
+
+   SIGNOFF PASS ecmp_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS ecmp_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed on
+``151319b`` in 737 s, and on ``f61a3ab`` in 447 s.

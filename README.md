@@ -10,41 +10,49 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top routed: four partitions in a row, the quality engine and its SRAMs in the west column](doc/images/ecmp_top_routed.png)
 
-**Release 1.0 is commit `43e0838`.** One `make signoff` from a clean checkout
-of that commit, with an empty `HOME`, rebuilt both levels from RTL to GDS,
-ECOs included, and gave SIGNOFF PASS for `ecmp_partition` (29 passed) and
-`ecmp_top` (30 passed). The project checks that it runs passed on the same
-layouts: flat timing of the top with its four partitions in both modes at SS
-and FF, scan shift through every chain, the clock report and the floorplan
-check. `make handoff` then wrote every view of both levels in the same
-checkout (record *Release 1.0*).
+**Release 1.0.1 is commit `151319b`.** One `make signoff` from a clean
+checkout of commit `f61a3ab`, with an empty `HOME`, rebuilt both levels from
+RTL to GDS, ECOs included, and gave SIGNOFF PASS for `ecmp_partition` and
+`ecmp_top`, with every project check that it runs passing: flat timing of the
+top with its four partitions in both modes at SS and FF, scan shift through
+every chain, the clock report and the floorplan check. Commit `151319b` adds
+only the figures of that build, recorded by `signoff run --record`, to
+`runs/signoff.csv`. `make handoff` and `signoff run --release` at each level
+ran in a checkout of `151319b` on that build (record *Release 1.0.1: the
+builds toward it*).
+
+Release 1.0 (commit `43e0838`) is superseded: a clean rebuild of it on
+another machine failed the top's `record` check, because its recorded hold
+figure had not come from a run of its own flow, and two builds of it on one
+machine were not equal.
 
 ## Targets and results
 
-Figures are from the release run, the clean-checkout run of commit `43e0838`
-(record *Release 1.0*), unless the last column names another run. Both levels
-are on the RTL of commit `d8b9693`.
+Figures are from the release run of 1.0.1, the clean-checkout build of commit
+`f61a3ab` (run relK, record *Release 1.0.1: the builds toward it*), unless the
+last column names another run. Both levels are on the RTL of commit
+`d8b9693`.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
 | Resolution latency, hit register to result register | at most 10 cycles | 8 cycles, worst over all bench runs, RTL and gate level | sign-off `bench`, `gatesim` |
 | Throughput | 1 result per cycle per pipe | 1.0 (minimum over the four pipes) | sign-off `bench`, `+test=workload` |
-| `core_clk` setup, partition | 1.0 GHz at SS | +7.3 ps, routed, extracted, 5 % OCV | partition sign-off |
-| Hold, partition | at FF, 8 ps uncertainty | +9.4 ps | partition sign-off |
-| `core_clk` setup, top | 1.0 GHz at SS | +3.8 ps | top sign-off |
-| Hold, top | at FF, 8 ps uncertainty | +17.3 ps | top sign-off |
-| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | func: setup +0.7 ps at SS, hold +25.4 ps at SS and +3.4 ps at FF; shift: hold +25.4 ps at SS and +3.4 ps at FF | `make check-flat-timing` |
+| `core_clk` setup, partition | 1.0 GHz at SS | +15.2 ps, routed, extracted, 5 % OCV | partition sign-off |
+| Hold, partition | at FF, 8 ps uncertainty | +9.9 ps | partition sign-off |
+| `core_clk` setup, top | 1.0 GHz at SS | +16.5 ps | top sign-off |
+| Hold, top | at FF, 8 ps uncertainty | +15.4 ps | top sign-off |
+| Flat timing, top with four partitions | setup at SS, hold at FF, both modes | func: setup +8.1 ps at SS, hold +25.7 ps at SS and +4.9 ps at FF; shift: hold +25.7 ps at SS and +4.9 ps at FF | `make check-flat-timing` |
 | Withdrawn `fakeram_256x128` | in no netlist | absent from the synthesized and final netlists of both levels and from the library lists | `make check-netlist` commands, record *Release 1.0* |
 | Macros | 10 per partition, 42 in all | 6 `fakeram_256x64` and 4 `fakeregfile_128x64` per partition, 2 `fakeram_256x64` at the top | `make check-netlist` |
-| SLVT share | at most 32 % of cells at each level | 0.3 % (partition), 1.7 % (top), routed | `make check-layout` |
+| SLVT share | at most 32 % of cells at each level | 0.1 % (partition), 1.7 % (top), routed | `make check-layout` |
 | Partition outline | about 1:1.1, 54 % starting utilization, at most 13,800 um2 | 111.24 x 123.12 um die (1:1.11), 13,696 um2, 54 % | *Partition outline at 1:1.1 with the regfiles as a column pair* |
 | Top outline | about 3.5:1, channels at most 12 um, at most 79,000 um2 | 529.20 x 149.04 um die (3.55:1), 78,872 um2, 9.72 um channels | *Top outline from the die area goal, with fences by data flow* |
-| Static IR drop, partition | 0.5 % | 0.323 % on VDD, 0.212 % on VSS, fed at its M6 pins | partition sign-off |
+| Static IR drop, partition | 0.5 % | 0.46 % on VDD, 0.237 % on VSS, fed at its M6 pins | partition sign-off |
 | Static IR drop, top | 2.5 % | 1.50 % on VDD, 1.79 % on VSS, fed from 16 um bump pads on 40 um arrays | top sign-off |
-| Clock slew at TT | 60 ps | 43.8 ps (partition), 44.8 ps (top) | both sign-off runs |
-| Port skew | 50 ps | 24.5 ps (partition), 36.3 ps (top) | both sign-off runs |
-| Power | workload at TT | 38.5 mW per partition, 166.2 mW in all at the top; the SRAM figures rest on the kit's typical-only Liberty and are estimates | both sign-off runs |
-| Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,792 as placed with tree, repair and tie cells (17,349 a partition, 21,396 at the top); 69,915 as synthesized; 42 macros | flow reports of the same run |
+| Clock slew at TT | 60 ps | 34.4 ps (partition), 55.4 ps (top) | both sign-off runs |
+| Port skew | 50 ps | 21.7 ps (partition), 38.0 ps (top) | both sign-off runs |
+| Power | workload at TT | 38.47 mW per partition, 166.22 mW in all at the top; the SRAM figures rest on the kit's typical-only Liberty and are estimates | both sign-off runs |
+| Cells | about 94,000 in all as placed (21,000 a partition, 10,000 at the top) | 90,734 as placed with tree, repair and tie cells (17,305 a partition, 21,514 at the top); 69,915 as synthesized; 42 macros | both sign-off runs |
 | Line and branch coverage | 90 % | 100 % and 100 % (partition), 99.4 % and 99.6 % (top) | sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control logic | 29 of 30 (partition), 28 of 30 (top); 14 of 20 (partition, at its bar) and 19 of 20 (top) in control logic | sign-off `mutants` |
 
@@ -57,16 +65,16 @@ column crowds the quality engine's routing (see the top's record).
 Closed: the specification and interface, the reference model, the RTL of
 both levels, the self-checking testbench (all runs passing), the constraints
 of both modes at both levels, and both levels' layouts, signed off in the
-release run together with the project checks that `make signoff` runs (scan
-shift through 4 and 20 chains, flat timing, the clock report, and the
-floorplan check with both aspect ratios). `make handoff` wrote all 22 views
-in the release run's checkout, and `signoff run NAME.toml --release` gave
-SIGNOFF PASS there at each level (record *Release 1.0*). The checks of
-`make test` (four-state reset, netlist, Vt, candidate counts) run in CI, which
-passed on the release commit in 562 s.
+release run of 1.0.1 together with the project checks that `make signoff`
+runs (scan shift through 4 and 20 chains, flat timing, the clock report, and
+the floorplan check with both aspect ratios). `make handoff` wrote all 22 views in a
+checkout of `151319b` on the release build, and `signoff run NAME.toml
+--release` gave SIGNOFF PASS there at each level (29 and 30 passed). The
+checks of `make test` (four-state reset, netlist, Vt, candidate counts) run
+in CI, which passed on `151319b` in 737 s (record *Release 1.0.1: the builds
+toward it*).
 
-Release 1.0 is commit `43e0838`. The commits after it change only documents
-and run records. An earlier clean-checkout run of commit `368ef5a` also gave
+Release 1.0 was commit `43e0838`. An earlier clean-checkout run of commit `368ef5a` also gave
 SIGNOFF PASS at both levels (record *make signoff from a clean checkout*);
 its figures differ from the release run's by up to 13 ps of setup at the top
 (+17.0 against +3.8 ps), because the ECO passes took other paths. The first clean run meant for the release, of commit
@@ -80,7 +88,7 @@ SIGNOFF PASS for `ecmp_partition` and every project check passed, but
 `runs/signoff.csv`, which had not been recorded from a run of the release's
 flow (R3 gave 17.3 ps). Its setup figures differed from R3 by up to 12 ps
 (top +16.0 against +3.8 ps). Release 1.0 therefore stands for that one run,
-and a release 1.0.1 with its own recorded figures is not declared yet.
+and release 1.0.1 supersedes it.
 
 Two builds of the release commit were not equal even on one machine. Two
 clean builds of the partition of `43e0838` side by side gave equal synthesis,
@@ -99,33 +107,39 @@ partition's figures also equal those of the builds of `03fd40b` on the
 machine used before, which has since been replaced, so its outputs could not
 be compared byte for byte.
 
-Release 1.0.1 is not declared. In the `make signoff` of `8832371` (run A,
-exit status 2) the partition gave SIGNOFF PASS (+15.2 ps setup, +9.9 ps hold)
+In the `make signoff` of `8832371` (run A) the partition gave SIGNOFF PASS
 and the top passed every check but `clocks`: 11 clock pins of quality engine
 port registers read up to 64.4 ps of slew at TT, over the 60 ps target. Flat
 timing at FF missed hold by 7.6 ps, from `core_rst_n` into `core_reset_n_reg`
 (record *Two full builds of 8832371, and the top's clock slew*).
 
-The builds that followed are in record *Release 1.0.1: the builds toward it*.
-Three changes to the clock tree, the partitions' clock pin balance and the
-ECO's setup repair (`217f670`, `ffebaed`, `11d962c`) each moved the ECO's path
-from its start, and their builds failed the top's sign-off in other places, so
-they were withdrawn. Commit `5b8f248` keeps the flow of `8832371` and adds two
-ECO passes on the closed layout: one upsizes a clock driver whose register
-pins read over 55 ps of slew at TT, and one delays input paths into the top's
-registers at FF until their hold holds the margin against the mean clock
-arrival of every register, the partitions' included, which is the mean that
-flat timing counts the port budgets from. Its two builds on this machine were
-byte-equal at every stage of both levels (only the dates inside the SPEF and
-GDS files differ), and their partition equals run A's. Its sign-off cured
-both misses (clock slew 55.4 ps, flat hold at FF +3.9 ps), but the delays on
-the sample inputs cost the quality engine's setup at SS: the top failed
-`slack` at -29.2 ps and, with it, `record`, and flat setup at SS read -25.3 ps.
-Every other check at both levels passed. Commit `f61a3ab` delays the control
-inputs alone; tried on that build's database before the last pass, it gave
-+16.5 ps of setup at the final stage and flat timing of +8.1 ps setup at SS
-and +4.9 ps hold at FF. Its clean build and sign-off had not finished when
-this was written. `runs/signoff.csv` still holds release 1.0's figures.
+Release 1.0.1 closes both misses with two ECO passes on the closed layout,
+added to the flow of `8832371` without changing its earlier stages. One
+upsizes a clock driver while a register or macro clock pin on its net reads
+over 55 ps of slew at TT; it upsized the two leaf buffers that run A had named
+(64.4 and 63.1 ps before, 55.4 ps at sign-off). The other delays the paths
+from `core_rst_n`, `cfg_phase` and `scan_in` into the top's registers at FF
+until their hold holds the ECO's margin against the mean clock arrival of
+every register, the partitions' included, which is the mean that flat timing
+counts the port budgets from. The top's registers sat 22.3 ps later than that
+mean at FF. Three earlier changes to the clock tree, the partitions' clock pin
+balance and the ECO's setup repair (`217f670`, `ffebaed`, `11d962c`) each
+moved the ECO's path from its start and failed the top's sign-off elsewhere,
+and were withdrawn. Commit `5b8f248` also delayed the sample inputs, which
+cost the quality engine's setup at SS (-29.2 ps); `f61a3ab` leaves them out.
+All of this is in record *Release 1.0.1: the builds toward it*.
+
+The build is repeatable on this machine. The two builds of `5b8f248` were
+byte-equal at every stage of both levels, the top's seven ECO passes
+included, with only the dates inside the SPEF and GDS files differing. The
+release build of `f61a3ab` (relK) equals them in every stage that the two
+commits share: the partition, and the top up to its sixth ECO pass. Its last
+pass and final stage equal a separate run of them on the first build of
+`5b8f248`, and its partition equals a second clean build of `f61a3ab` that
+was stopped in the top's route. No full second build of `f61a3ab` was run.
+The partition's figures also equal those of run A of `8832371` on the machine
+used before, and the top's clock slew pass read the same slews as run A's
+sign-off, so no spread between machines was seen either.
 
 Why DRT-1231 arises, as read in the router's source, and what was run to find
 its cause, is in record *DRT-1231 in the ECO's route: where the router raises
@@ -133,9 +147,11 @@ it*. No build of the current flow has met it.
 
 Open:
 
-- the sign-off of `f61a3ab` at both levels, a second build of it, the record
-  of its figures in `runs/signoff.csv`, `make handoff` and
-  `signoff run --release`;
+- the partition's IR drop on VDD is 0.46 % against its 0.5 % share, up from
+  0.323 % in release 1.0 (at `clkbuf_leaf_0_core_clk`); its cause was not read;
+- the integration notes still give release 1.0's layout, clock, timing-view,
+  scan, IR and power figures; `make integration-figures` was not run on the
+  release build of 1.0.1;
 - the input hold pass times FF alone, so it cannot see what its buffers cost
   at SS, and it leaves the data inputs alone. A data input whose flat hold
   fell below zero would not be repaired;
