@@ -10,11 +10,14 @@ the egress sample buses and the clock controller. The ports, registers and
 behaviour are given in Eppingen-ECMP interface. These notes cover what you need
 to place, connect, clock, feed and time the block.
 
-The layout figures in these notes are those of release 1.0: one ``make
-signoff`` from a clean checkout of commit ``43e0838``, which gave SIGNOFF PASS
-at both levels and passed flat timing, followed by ``make handoff`` (run
-record *Release 1.0*). ``make integration-figures`` prints them from such a
-build, each with the file that it comes from.
+The layout figures in these notes are those of release 1.0.1, which
+supersedes release 1.0. Release 1.0.1 is commit ``151319b``, which adds only
+the recorded sign-off figures to commit ``f61a3ab``. The figures come from one
+``make signoff`` from a clean checkout of ``f61a3ab`` in run relK, which gave
+SIGNOFF PASS at both levels and passed flat timing, followed by ``make
+handoff`` on that build (run record *Release 1.0.1: the builds toward it*).
+``make integration-figures`` prints them from such a build, each with the file
+that it comes from.
 
 Outline and pins
 ----------------
@@ -117,7 +120,7 @@ x = 274.7 um and ``scan_en`` at x = 487.2 um. The scan ports of partition *p*
 stand over the partition's own scan pins, and those of the top's own chains
 (bits 19:16) at x = 46.0 to 51.4 um.
 
-Inside the top, signals route on M1 to M7 and the partition on M1 to M6. The
+Inside the top, signals route on M2 to M7 and the partition on M2 to M6. The
 supply grid of the top has M1 and M2 rails, straps on M5 to M9, and M7 straps
 over each partition that land on its M6 supply pins.
 
@@ -170,66 +173,66 @@ session, with the port driven as in the SDC.
      - Skew (ps)
    * - SS
      - all 11,533
-     - 405.7 to 539.0
-     - 460.2
-     - 133.2
+     - 396.4 to 524.5
+     - 453.3
+     - 128.1
    * - SS
      - the top's own 2,349
-     - 405.7 to 498.5
-     - 459.2
-     - 92.8
+     - 396.4 to 480.9
+     - 457.1
+     - 84.5
    * - SS
      - the partitions' 9,184
-     - 435.1 to 539.0
-     - 460.5
-     - 103.9
+     - 432.1 to 524.5
+     - 452.4
+     - 92.4
    * - SS
      - 742 port registers
-     - 422.2 to 493.4
-     - 462.2
-     - 71.2
+     - 418.0 to 480.9
+     - 457.0
+     - 63.0
    * - FF
      - all 11,533
-     - 271.2 to 343.1
-     - 298.1
-     - 71.9
+     - 268.6 to 340.5
+     - 294.1
+     - 71.8
    * - FF
      - the top's own 2,349
-     - 271.2 to 340.1
-     - 313.4
-     - 68.9
+     - 268.6 to 340.5
+     - 318.1
+     - 71.8
    * - FF
      - the partitions' 9,184
-     - 275.0 to 343.1
-     - 294.2
-     - 68.2
+     - 270.5 to 331.6
+     - 287.9
+     - 61.1
    * - FF
      - 742 port registers
-     - 275.3 to 340.1
-     - 299.6
-     - 64.9
+     - 272.6 to 332.2
+     - 296.8
+     - 59.6
 
-The top's sign-off run puts its ``core_clk`` port registers within 36.3 ps of
-their mean at SS (``u_quality_engine.u_depth.band[99]_reg`` is the farthest),
-31.3 ps at TT and 28.4 ps at FF, and its ``cfg_clk`` port registers within
-4.9 ps, with 44.8 ps of clock slew at TT. The ``cfg_phase`` register is
-delayed at its clock pin to the port registers' mean.
+The top's sign-off run puts its ``core_clk`` port registers within 38.0 ps of
+their mean at SS (``u_quality_engine.u_depth.band[447]_reg`` is the farthest),
+33.1 ps at TT and 30.5 ps at FF, and its ``cfg_clk`` port registers within
+10.0 ps at every corner, with 55.4 ps of clock slew at TT. The ``cfg_phase``
+register is delayed at its clock pin to the port registers' mean.
 
 The partition alone, from its own clock pin with the port driver of its SDC,
-gives 221.5 to 313.0 ps (mean 240.6 ps, skew 91.5 ps) at SS and 127.4 to
-174.9 ps (mean 138.4 ps, skew 47.5 ps) at FF in the same clock report. Its
-sign-off run puts its port registers' mean at 240.4 ps (SS), 175.2 ps (TT) and
-138.3 ps (FF), with 24.5 ps of port skew and 43.8 ps of clock slew at TT. Its
-Liberty views are written without the port driver and with 22 ps of slew at
-the clock pin, and there the registers see 177.5 to 268.9 ps (mean 196.6 ps)
-at SS, 135.9 to 198.5 ps (mean 149.3 ps) at TT and 111.0 to 158.5 ps (mean
-122.0 ps) at FF.
+gives 224.7 to 308.8 ps (mean 239.5 ps, skew 84.1 ps) at SS and 127.6 to
+173.0 ps (mean 137.5 ps, skew 45.4 ps) at FF in the same clock report. Its
+sign-off run puts its port registers' mean at 239.3 ps (SS), 174.3 ps (TT) and
+137.4 ps (FF), with 21.7 ps of port skew at SS and 34.4 ps of clock slew at
+TT. Its Liberty views are written without the port driver and with 22 ps of
+slew at the clock pin, and there the registers see 179.8 to 263.9 ps (mean
+194.7 ps) at SS, 136.6 to 195.2 ps (mean 147.8 ps) at TT and 110.9 to
+156.3 ps (mean 120.7 ps) at FF.
 
 The port budgets count from the mean register (next section), so balance your
 own registers to the block's registers, that is, to the ``core_clk`` pin plus
-the mean that the top's SDC counts from. For ``core_clk`` that is 458.5 ps at
-SS, 365.9 ps at TT and 313.9 ps at FF, and for ``cfg_clk`` 470.9, 363.8 and
-305.2 ps (the port registers' means in the top's sign-off run).
+the mean that the top's SDC counts from. For ``core_clk`` that is 456.0 ps at
+SS, 367.7 ps at TT and 318.3 ps at FF, and for ``cfg_clk`` 475.1, 372.6 and
+315.6 ps (the port registers' means in the top's sign-off run).
 
 Port budgets
 ------------
@@ -305,8 +308,9 @@ The partition's SDC gives each crossing of the top 50 ps, so it has 700 ps on
 the ``hit_*`` inputs and ``hit_ready``, 500 ps on the result outputs and
 550 ps on ``result_ready``. The north broadcast has 600 ps in both directions,
 and every other port 500 ps. The partition's Liberty views, written in the
-release run from its final layout, turn these into the arcs below, worst over the bits of each group, relative to the
-partition's ``core_clk`` pin. Clock-to-output is read at a 10 fF load.
+release run from its final layout, turn these into the arcs below, worst over
+the bits of each group, relative to the partition's ``core_clk`` pin.
+Clock-to-output is read at a 10 fF load.
 
 .. list-table::
    :header-rows: 1
@@ -318,39 +322,39 @@ partition's ``core_clk`` pin. Clock-to-output is read at a 10 fF load.
      - FF (ps)
    * - ``hit_*`` inputs
      - setup / hold
-     - 7.6 / 115.5
-     - -14.3 / 92.1
-     - -14.6 / 81.4
+     - -0.7 / 104.7
+     - -17.9 / 91.7
+     - -23.9 / 82.0
    * - ``result_ready``
      - setup / hold
-     - 158.0 / 89.3
-     - 100.7 / 75.3
-     - 79.9 / 64.7
+     - 148.8 / 81.6
+     - 113.3 / 60.3
+     - 95.6 / 47.9
    * - ``table_*``, ``quality_*``, ``time_*`` inputs
      - setup / hold
-     - 90.2 / 125.5
-     - 78.7 / 102.2
-     - 84.1 / 87.5
+     - 76.9 / 128.1
+     - 71.6 / 101.8
+     - 79.6 / 87.4
    * - ``core_rst_n``
      - setup / hold
-     - 109.4 / 91.4
-     - 64.0 / 82.8
-     - 41.3 / 78.2
+     - 98.7 / 92.8
+     - 58.4 / 83.8
+     - 38.4 / 78.4
    * - ``hit_ready``
      - clock to output
-     - 411.5
-     - 300.4
-     - 236.2
+     - 419.8
+     - 306.5
+     - 240.5
    * - ``result_*`` outputs
      - clock to output
-     - 505.3
-     - 360.6
-     - 278.3
+     - 502.5
+     - 355.8
+     - 272.4
    * - ``table_done``
      - clock to output
-     - 413.5
-     - 301.5
-     - 239.9
+     - 404.6
+     - 292.7
+     - 229.8
 
 Each input check in these views holds at one input slew. The views are written
 with ideal data edges, which keeps their hold checks pessimistic, and with the
@@ -364,18 +368,19 @@ and bounds each of its 543 data input bits at 100 ps. Its arcs are not
 tabulated here.
 
 The top's sign-off run on these layouts passes setup in both modes at every
-corner, worst +3.8 ps at SS inside the quality engine, and hold, worst
-+17.3 ps at FF from ``core_rst_n`` into ``core_reset_n_reg``. Every
-partition input sees an edge within its 100 ps bound (77.8 ps at worst, at
-``u_partition2/time_timeout[27]``).
+corner, worst +16.5 ps at SS inside the quality engine, and hold, worst
++15.4 ps at FF into the scan input of
+``u_quality_engine.u_depth.band[425]_reg``. Every partition input sees an edge
+within its 100 ps bound (79.5 ps at worst, at
+``u_partition2/time_timeout[30]``).
 
 The flat timing of the top with its four partitions, each from its own netlist
-and parasitics, passes in both modes: setup +0.7 ps at SS (``hit_hash_a[78]``
-into ``u_partition2``), hold +25.4 ps at SS and +3.4 ps at FF, and across the
-partition edges +8.2 ps of hold at FF (``hit_group[33]`` into
+and parasitics, passes in both modes: setup +8.1 ps at SS (``result_ready[2]``
+into ``u_partition2``), hold +25.7 ps at SS and +4.9 ps at FF. The worst hold
+path at FF crosses a partition edge (``hit_acl_group[32]`` into
 ``u_partition3``). Flat timing counts the input delays from the mean of every
-register of the flat netlist (298.1 ps at FF in the clock report above), about
-16 ps earlier than the mean of the top's port registers (313.9 ps) that the
+register of the flat netlist (294.1 ps at FF in the clock report above), about
+24 ps earlier than the mean of the top's port registers (318.3 ps) that the
 top's sign-off counts from. The margins are thin, so time the block flat with
 the netlists and SPEF of both levels if your side uses the whole budget.
 
@@ -444,10 +449,11 @@ chains, stitched by location after placement.
      - one, on bit 19
 
 The chain lengths are from the placement logs of the release run. The top's
-chain on bit 19 passes from ``core_clk`` to ``cfg_clk`` flops (138 in all) through ``scan_lockup_0``, because the gated
-``cfg_clk`` arrives later than ``core_clk`` in ``shift``. The scan flops
-(``SDFH``) have an inverting output only, so the data inverts at every flop,
-and a chain of odd length returns its pattern inverted. Take the chains from
+chain on bit 19 passes from ``core_clk`` to ``cfg_clk`` flops (138 in all)
+through ``scan_lockup_0``, because the gated ``cfg_clk`` arrives later than
+``core_clk`` in ``shift``. The scan flops (``SDFH``) have an inverting output
+only, so the data inverts at every flop, and a chain of odd length returns its
+pattern inverted. Take the chains from
 the hand-off netlist for ATPG. The project's scan shift simulation
 (``make check-scan``) passes on the final netlists named at the beginning of
 these notes, 4 chains in the partition and 20 in the top.
@@ -455,20 +461,20 @@ these notes, 4 chains in the partition and 20 in the top.
 Power
 -----
 
-The top is fed on M9 from the chip's bumps. Its M9 straps are 1.6 um wide,
-with a strap of each rail every 10 um, and its M8 straps are 1.6 um wide with
-a strap of each rail every 10.8 um. The kit's rules allow no M8 or M9 strap
-wider than 2 um. Below them, M7 straps every 10.8 um join each partition's M6
-pins. Each rail is fed from its own array of bumps with a 40 um pitch, 39 for
-VDD (13 by 3) and 36 for VSS (12 by 3), and the VSS array is offset from the
-VDD array by 20 um in both directions. Each bump is taken as a 16 um pad on the
-kit's pad layer above M9, which reaches every M9 strap of its own rail under it
-through vias, at points 2 um apart along the strap. These are the points of the
-top's sign-off configuration, generated from its floorplan database by
-``scripts/power_sources.py``. Give the top bumps at these places, or run the
-IR analysis again with yours. The sign-off's IR analysis takes the feed points
-as ideal supplies, so the drop in the chip grid up to them is not part of the
-figures below.
+The top is fed on M9 from the chip's bumps. Its M9 straps are 1.6 um wide, with
+a strap of each rail every 10 um. Its M8 straps are 1.6 um wide, some of the
+VDD straps 0.8 um, with a strap of each rail every 10.8 um. The kit's rules
+allow no M8 or M9 strap wider than 2 um. Below them, M7 straps every 10.8 um
+join each partition's M6 pins. Each rail is fed from its own array of bumps
+with a 40 um pitch, 39 for VDD (13 by 3) and 36 for VSS (12 by 3), and the VSS
+array is offset from the VDD array by 20 um in both directions. Each bump is
+taken as a 16 um pad on the kit's pad layer above M9, which reaches every M9
+strap of its own rail under it through vias, at points 2 um apart along the
+strap. These are the points of the top's sign-off configuration, generated from
+its floorplan database by ``scripts/power_sources.py``. Give the top bumps at
+these places, or run the IR analysis again with yours. The sign-off's IR
+analysis takes the feed points as ideal supplies, so the drop in the chip grid
+up to them is not part of the figures below.
 
 The IR limit is 3 % of 0.7 V on each rail, shared between the levels because
 their drops add. The figures are static drop.
@@ -482,7 +488,7 @@ their drops add. The figures are static drop.
      - Run
    * - ``ecmp_partition``, fed at its 23 M6 pins a rail
      - 0.5 % (3.5 mV)
-     - 0.323 % (2.26 mV) on VDD, 0.212 % (1.48 mV) on VSS
+     - 0.460 % (3.22 mV) on VDD, 0.237 % (1.66 mV) on VSS
      - the partition's sign-off run in the release run
    * - ``ecmp_top``, fed from its bumps on M9
      - 2.5 % (17.5 mV)
@@ -495,13 +501,13 @@ macros (its sign-off run in the release run). The macro figure rests on
 the kit's typical-only SRAM Liberty and on adders of 3 mW for each
 ``fakeram_256x64`` and 2.5 mW for each ``fakeregfile_128x64``, and is an
 estimate. The top draws 166.2 mW on the same workload (its sign-off run on
-the layout of these notes), 160.8 mW of it in its macros, where each partition counts
-with the 38.48 mW of its own run.
+the layout of these notes), 160.8 mW of it in its macros, where each partition
+counts with the 38.47 mW of its own run.
 
-The two levels together drop 1.50 % + 0.32 % = 1.82 % on VDD and 1.79 % +
-0.21 % = 2.01 % on VSS, within the 3 % limit. The analysis draws each partition's
-current at one node at its centre, so the top's figure includes the spreading
-from the M7 straps into that node.
+The two levels together drop 1.50 % + 0.46 % = 1.96 % on VDD and 1.79 % +
+0.24 % = 2.03 % on VSS, within the 3 % limit. The analysis draws each
+partition's current at one node at its centre, so the top's figure includes
+the spreading from the M7 straps into that node.
 
 Programming
 -----------
