@@ -62,6 +62,7 @@ if {[info exists ::env(ECO_ROUTE)]} {
     set routed [eco_repair_timing $eco_setup_margin $eco_hold_margin $eco_checks]
     if {$routed} {
         set_routing_layers -signal M2-$route_max_layer -clock M4-$route_max_layer
+        eco_clear_worker_edge_pins
         write_db $unrouted
         set blocked [eco_detailed_route $drc_report]
 

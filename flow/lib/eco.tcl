@@ -350,6 +350,76 @@ proc eco_clear_pin_nets {pins} {
     }
 }
 
+# Take the wires off nets that end on a first-iteration worker edge inside a cell pin that the edge
+# crosses. In an incremental route the worker on one side takes the pin in through that wire end but
+# keeps only the access points inside its own box, and stops with DRT-1231 when they all lie on the
+# other side (the SE bar of an SDFHx1, cut by the edge at x = 23.94 um, in three builds of 43e0838).
+proc eco_clear_worker_edge_pins {} {
+    set block [ord::get_db_block]
+    set grid [$block getGCellGrid]
+
+    # Worker edges of the first iteration, seven gcells apart from the origin
+    set edges {}
+    foreach axis {x y} lines [list [$grid getGridX] [$grid getGridY]] {
+        set positions {}
+        for {set index 0} {$index < [llength $lines]} {incr index 7} {
+            lappend positions [lindex $lines $index]
+        }
+        dict set edges $axis $positions
+    }
+
+    # Cell pin shapes that an edge cuts
+    set cut_shapes [dict create]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore]} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getWire] eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+            foreach shape [$iterm getGeometries] {
+                lassign $shape layer rect
+                if {[$layer getType] ne "ROUTING"} continue
+                foreach axis {x y} low [list [$rect xMin] [$rect yMin]] high [list [$rect xMax] [$rect yMax]] {
+                    foreach edge [dict get $edges $axis] {
+                        if {$edge > $low && $edge < $high} {
+                            dict lappend cut_shapes [$net getName] \
+                                [list [$iterm getName] [$layer getName] $axis $edge \
+                                     [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+                        }
+                    }
+                }
+            }
+        }
+    }
+
+    # Wire ends on such an edge inside the pin
+    set cleared 0
+    dict for {name shapes} $cut_shapes {
+        set net [$block findNet $name]
+        set decoder [odb::dbWireDecoder]
+        $decoder begin [$net getWire]
+        set hit ""
+        while {$hit eq "" && [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+            if {$opcode != $odb::dbWireDecoder_POINT && $opcode != $odb::dbWireDecoder_POINT_EXT} continue
+            lassign [$decoder getPoint] x y
+            set layer [[$decoder getLayer] getName]
+            foreach shape $shapes {
+                lassign $shape pin shape_layer axis edge x_min y_min x_max y_max
+                if {$shape_layer eq $layer && [set $axis] == $edge
+                    && $x >= $x_min && $x <= $x_max && $y >= $y_min && $y <= $y_max} {
+                    set hit "$pin at ($x, $y) on $layer"
+                    break
+                }
+            }
+        }
+        if {$hit ne ""} {
+            odb::dbWire_destroy [$net getWire]
+            puts "eco: wires of $name taken off, because they end on a worker edge inside $hit"
+            incr cleared
+        }
+    }
+    puts "eco: [dict size $cut_shapes] nets with a cell pin cut by a worker edge, $cleared of them ending there cleared"
+}
+
 # Take every signal wire off and route the whole layout from a new global route
 proc eco_route_all {stage drc_report} {
     foreach net [[ord::get_db_block] getNets] {
