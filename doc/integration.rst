@@ -10,13 +10,14 @@ the egress sample buses and the clock controller. The ports, registers and
 behaviour are given in Eppingen-ECMP interface. These notes cover what you need
 to place, connect, clock, feed and time the block.
 
-The layout figures in these notes are those of release 1.0.1, which
-supersedes release 1.0. Release 1.0.1 is commit ``151319b``, which adds only
-the recorded sign-off figures to commit ``f61a3ab``. The figures come from one
-``make signoff`` from a clean checkout of ``f61a3ab`` in run relK, which gave
-SIGNOFF PASS at both levels and passed flat timing, followed by ``make
-handoff`` on that build (run record *Release 1.0.1: the builds toward it*).
-``make integration-figures`` prints them from such a build, each with the file
+The layout figures in these notes are those of release 1.0.1 (commit
+``aee2f2a``), which supersedes release 1.0. They come from one ``make
+signoff`` from a clean checkout of ``f61a3ab`` in run relK, which gave SIGNOFF
+PASS at both levels and passed flat timing, followed by ``make handoff`` on
+that build. The clean builds of ``aee2f2a`` (runs relR and relS) gave
+byte-equal layouts (run records *Release 1.0.1: the builds toward it* and
+*DRT-1231 at its cause: a wire end on a worker edge*). ``make
+integration-figures`` prints the figures from such a build, each with the file
 that it comes from.
 
 Outline and pins

@@ -127,3 +127,16 @@ t13_relK_f61a3ab_partition,2026-12-23,f61a3ab,ecmp_partition,signoff,15.2,0.0,9.
 t13_relK_f61a3ab_top,2026-12-23,f61a3ab,ecmp_top,signoff,16.5,0.0,15.4,0,0,2729.7,21514
 t13_relK_f61a3ab_flat_func_ss,2026-12-23,f61a3ab,ecmp_top,flat,8.1,0.0,25.7,,,,
 t13_relK_f61a3ab_flat_func_ff,2026-12-23,f61a3ab,ecmp_top,flat,151.2,0.0,4.9,,,,
+t13_relN_151319b_partition,2026-12-23,151319b,ecmp_partition,signoff,15.2,0.0,9.9,0,0,2287.2,17305
+t13_relN_151319b_top,2026-12-23,151319b,ecmp_top,signoff,16.5,0.0,15.4,0,0,2729.7,21514
+t13_relN_151319b_flat_func_ss,2026-12-23,151319b,ecmp_top,flat,8.1,0.0,25.7,,,,
+t13_relN_151319b_flat_func_ff,2026-12-23,151319b,ecmp_top,flat,151.2,0.0,4.9,,,,
+t14_relP_43e0838_partition_eco,2026-12-23,43e0838,ecmp_partition,5_3_eco,,,,,0,2290.6,17347
+t14_relQ_43e0838_partition_eco,2026-12-23,43e0838,ecmp_partition,5_3_eco,,,,,0,2290.6,17347
+t14_relQ_edge_step_route,2026-12-23,aee2f2a,ecmp_partition,5_3_eco,,,,,0,,
+t14_relR_aee2f2a_partition,2026-12-23,aee2f2a,ecmp_partition,signoff,15.2,0.0,9.9,0,0,2287.2,17305
+t14_relR_aee2f2a_top,2026-12-23,aee2f2a,ecmp_top,signoff,16.5,0.0,15.4,0,0,2729.7,21514
+t14_relR_aee2f2a_flat_func_ss,2026-12-23,aee2f2a,ecmp_top,flat,8.1,0.0,25.7,,,,
+t14_relR_aee2f2a_flat_func_ff,2026-12-23,aee2f2a,ecmp_top,flat,151.2,0.0,4.9,,,,
+t14_relS_aee2f2a_partition,2026-12-23,aee2f2a,ecmp_partition,signoff,15.2,0.0,9.9,0,0,2287.2,17305
+t14_relS_aee2f2a_top,2026-12-23,aee2f2a,ecmp_top,signoff,16.5,0.0,15.4,0,0,2729.7,21514

@@ -296,3 +296,8 @@ and ended with ``handoff: PASS, 22 views``. ``signoff run NAME.toml
 
 CI (``.ci/run`` in a clean clone with an empty ``HOME``) passed on
 ``151319b`` in 737 s, and on ``f61a3ab`` in 447 s.
+
+A full second build of this flow (relN, of ``151319b``) and two builds of
+``aee2f2a``, which adds a step against DRT-1231 to the ECO's route, were later
+byte-equal to relK at every stage. Release 1.0.1 moved to ``aee2f2a`` (record
+*DRT-1231 at its cause: a wire end on a worker edge*).

@@ -10,16 +10,21 @@ distributor, the global timestamp and the port-quality engine.
 
 ![ecmp_top routed: four partitions in a row, the quality engine and its SRAMs in the west column](doc/images/ecmp_top_routed.png)
 
-**Release 1.0.1 is commit `151319b`.** One `make signoff` from a clean
-checkout of commit `f61a3ab`, with an empty `HOME`, rebuilt both levels from
-RTL to GDS, ECOs included, and gave SIGNOFF PASS for `ecmp_partition` and
-`ecmp_top`, with every project check that it runs passing: flat timing of the
-top with its four partitions in both modes at SS and FF, scan shift through
-every chain, the clock report and the floorplan check. Commit `151319b` adds
-only the figures of that build, recorded by `signoff run --record`, to
-`runs/signoff.csv`. `make handoff` and `signoff run --release` at each level
-ran in a checkout of `151319b` on that build (record *Release 1.0.1: the
-builds toward it*).
+**Release 1.0.1 is commit `aee2f2a`.** One `make signoff` from a clean
+checkout of it, with an empty `HOME`, rebuilt both levels from RTL to GDS,
+ECOs included, and gave SIGNOFF PASS for `ecmp_partition` and `ecmp_top`,
+with every project check that it runs passing: flat timing of the top with
+its four partitions in both modes at SS and FF, scan shift through every
+chain, the clock report and the floorplan check (run relR). A second clean
+build of the same commit beside it (relS) was byte-equal to it at every stage.
+`make handoff` and `signoff run --release` at each level ran in that checkout
+on relR's build (record *DRT-1231 at its cause: a wire end on a worker edge*).
+
+Commit `151319b` was declared release 1.0.1 first, on the clean build of
+`f61a3ab` (run relK). Commit `aee2f2a` adds one step to the ECO's route, which
+takes off the wires that made the router stop on a pin without access
+(DRT-1231). In these builds the step cleared nothing, so relR's layouts are
+byte-equal to relK's and the figures in `runs/signoff.csv` are unchanged.
 
 Release 1.0 (commit `43e0838`) is superseded: a clean rebuild of it on
 another machine failed the top's `record` check, because its recorded hold
@@ -29,8 +34,9 @@ machine were not equal.
 ## Targets and results
 
 Figures are from the release run of 1.0.1, the clean-checkout build of commit
-`f61a3ab` (run relK, record *Release 1.0.1: the builds toward it*), unless the
-last column names another run. Both levels are on the RTL of commit
+`aee2f2a` (run relR), unless the last column names another run. Builds relK,
+relN and relS gave byte-equal layouts and the same figures, and the layout
+picture is from relK. Both levels are on the RTL of commit
 `d8b9693`.
 
 | Target | Specification | Measured | Run record |
@@ -67,12 +73,13 @@ both levels, the self-checking testbench (all runs passing), the constraints
 of both modes at both levels, and both levels' layouts, signed off in the
 release run of 1.0.1 together with the project checks that `make signoff`
 runs (scan shift through 4 and 20 chains, flat timing, the clock report, and
-the floorplan check with both aspect ratios). `make handoff` wrote all 22 views in a
-checkout of `151319b` on the release build, and `signoff run NAME.toml
---release` gave SIGNOFF PASS there at each level (29 and 30 passed). The
+the floorplan check with both aspect ratios). `make handoff` wrote all 22 views in
+the checkout of `aee2f2a` on relR's build without rebuilding a stage, and
+`signoff run NAME.toml --release` gave SIGNOFF PASS there at each level (29
+and 30 passed). The
 checks of `make test` (four-state reset, netlist, Vt, candidate counts) run
-in CI, which passed on `151319b` in 737 s (record *Release 1.0.1: the builds
-toward it*).
+in CI, which passed on `aee2f2a` in 499 s (record *DRT-1231 at its
+cause: a wire end on a worker edge*).
 
 Release 1.0 was commit `43e0838`. An earlier clean-checkout run of commit `368ef5a` also gave
 SIGNOFF PASS at both levels (record *make signoff from a clean checkout*);
@@ -129,43 +136,49 @@ and were withdrawn. Commit `5b8f248` also delayed the sample inputs, which
 cost the quality engine's setup at SS (-29.2 ps); `f61a3ab` leaves them out.
 All of this is in record *Release 1.0.1: the builds toward it*.
 
-The build is repeatable on this machine. The two builds of `5b8f248` were
-byte-equal at every stage of both levels, the top's seven ECO passes
-included, with only the dates inside the SPEF and GDS files differing. The
-release build of `f61a3ab` (relK) equals them in every stage that the two
-commits share: the partition, and the top up to its sixth ECO pass. Its last
-pass and final stage equal a separate run of them on the first build of
-`5b8f248`, and its partition equals a second clean build of `f61a3ab` that
-was stopped in the top's route. No full second build of `f61a3ab` was run.
-The partition's figures also equal those of run A of `8832371` on the machine
-used before, and the top's clock slew pass read the same slews as run A's
-sign-off, so no spread between machines was seen either.
+The build is repeatable on this machine. Four clean builds of the release
+flow, relK of `f61a3ab`, relN of `151319b`, and relR and relS of `aee2f2a`,
+were byte-equal at every stage of both levels, the top's seven ECO passes
+included. Only the date inside each SPEF file and the date records of each GDS
+file differ, and the sign-off reports differ only in run times. The two
+builds of `5b8f248` were equal in the same way. The partition's figures also
+equal those of run A of `8832371` on the machine used before, and the top's
+clock slew pass read the same slews as run A's sign-off, so no spread between
+machines was seen either.
 
-Why DRT-1231 arises, as read in the router's source, and what was run to find
-its cause, is in record *DRT-1231 in the ECO's route: where the router raises
-it*. No build of the current flow has met it.
+The ECO's route stopped on a pin without access (DRT-1231) in builds of
+earlier flows. Two builds of release 1.0's partition on this machine (relP
+and relQ) stopped on the same pin as a build on the earlier machine, and so
+did a plain incremental route of the routed layout before any ECO change. The
+net's wire ends on the edge of one of the router's first-iteration workers,
+inside the pin's M2 bar, while all of the pin's access points lie beyond that
+edge, and the worker then keeps none of them. The cause is in the route, not
+in the placement. Commit `aee2f2a` takes the wires off such a net before each
+ECO route. On relQ's database it cleared that one net and the route ended with
+no violations in one session. The new-session route stays as a guard and logs
+when it is taken (record *DRT-1231 at its cause: a wire end on a worker
+edge*).
 
 Open:
 
 - the partition's IR drop on VDD is 0.46 % against its 0.5 % share, up from
-  0.323 % in release 1.0 (at `clkbuf_leaf_0_core_clk`); its cause was not read;
-- the integration notes still give release 1.0's layout, clock, timing-view,
-  scan, IR and power figures; `make integration-figures` was not run on the
-  release build of 1.0.1;
+  0.323 % in release 1.0. The 125 nodes below 698.5 mV all lie in the rows at
+  y = 90 to 92 um between x = 35 and 55 um, just north of the member SRAM
+  `u_member_table.g_pair[1].g_side[0]` (worst at `clkbuf_leaf_0_core_clk`,
+  which draws 3.9 uW). Why the grid is weak there was not read;
 - the input hold pass times FF alone, so it cannot see what its buffers cost
   at SS, and it leaves the data inputs alone. A data input whose flat hold
   fell below zero would not be repaired;
-- the ECO's route can stop on a pin without access (DRT-1231) at scan enable
-  pins of band registers, in the quality engine and in the partition; the pass
-  then routes again in a new session, which costs about five minutes a pass.
-  Where the router raises it was read, but no failing pin could be examined in
-  this machine's builds, and no placement fix was made. While the new session
-  routes, the pass's own session keeps its memory (about 8 to 12 GB at the
-  top). When that session fails too, the fallback routes every net from a new
-  global route, which leaves the pass's repairs timed on old wires: in a
-  working-build run of `368ef5a` the next FF pass then found hold at -30.5 ps,
-  added 543 hold buffers and could not legalize one of them in the quality
-  engine's rows (DPL-0036);
+- the ECO's worker-edge step looks at the edges of the router's first
+  iteration only, and clears such a net whether or not the pin also has an
+  access point on the near side. The failing pins of earlier builds in the
+  quality engine and of the rebuild on the other machine were not examined,
+  since their databases are gone. When the new-session route is still taken
+  and fails too, the fallback routes every net from a new global route, which
+  leaves the pass's repairs timed on old wires: in a working-build run of
+  `368ef5a` the next FF pass then found hold at -30.5 ps, added 543 hold
+  buffers and could not legalize one of them in the quality engine's rows
+  (DPL-0036);
 - the ECO's setup repair could not read the wires of one net in the run of
   `1fcf91a` (RSZ-0074). The cause inside the resizer was not found; the ECO
   now routes such a net again and repairs without buffer removal, which was
@@ -179,10 +192,9 @@ Open:
   midpoint. Counting the pin at its midpoint in the clock pin balance
   (`ffebaed`) was withdrawn with the other two changes above; the input hold
   pass counts it so in its own estimate;
-- flat timing passes with little margin: +0.7 ps of setup at SS
-  (`hit_hash_a[78]` into `u_partition2`) and +3.4 ps of hold at FF in the
-  release run, and the top's own setup margin is +3.8 ps. In the trial of
-  `f61a3ab` flat hold at FF was +4.9 ps, into `u_partition3`;
+- flat timing passes with little margin in the release run: +8.1 ps of
+  setup at SS (`result_ready[2]` into `u_partition2`) and +4.9 ps of hold at
+  FF (`hit_acl_group[32]` into `u_partition3`);
 - the top's clock slew passes by upsizing two leaf drivers, which leaves
   those leaves 62 to 67 um wide, and the sign-off of `5b8f248` read 55.4 ps
   at TT against 60 ps.
