@@ -173,8 +173,9 @@ Open:
   iteration only, and clears such a net whether or not the pin also has an
   access point on the near side. The failing pins of earlier builds in the
   quality engine and of the rebuild on the other machine were not examined,
-  since their databases are gone. When the new-session route is still taken
-  and fails too, the fallback routes every net from a new global route, which
+  since their databases are gone. When the new-session route is still taken,
+  it costs about five minutes a pass, and the pass's own session keeps its
+  memory meanwhile (about 8 to 12 GB at the top). When it fails too, the fallback routes every net from a new global route, which
   leaves the pass's repairs timed on old wires: in a working-build run of
   `368ef5a` the next FF pass then found hold at -30.5 ps, added 543 hold
   buffers and could not legalize one of them in the quality engine's rows
