@@ -42,7 +42,7 @@ delay_scan_enable scan_en $cts_hold_buffer $eco_hold_margin 0
 repair_design
 repair_timing -setup -setup_margin $cts_setup_margin -repair_tns 100
 delay_scan_enable scan_en $cts_hold_buffer $eco_hold_margin 12
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 20
+repair_hold $cts_hold_margin 20
 detailed_placement
 mirror_cells
 check_placement -verbose

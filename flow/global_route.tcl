@@ -29,7 +29,7 @@ if {[file exists flow/$::level/route.tcl]} {
 }
 repair_design
 repair_timing -setup -setup_margin $route_setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $route_hold_margin -max_buffer_percent 10
+repair_hold $route_hold_margin 10
 detailed_placement
 global_route -end_incremental -congestion_report_file $::reports/5_1_grt_incremental_congestion.rpt
 estimate_parasitics -global_routing

@@ -16,7 +16,7 @@ estimate_parasitics -placement
 
 # Repair hold, scan enable first
 delay_scan_enable scan_en $cts_hold_buffer $eco_hold_margin 12
-repair_timing -hold -hold_margin $cts_hold_margin -max_buffer_percent 20
+repair_hold $cts_hold_margin 20
 set_placement_padding -global -left $place_padding -right $place_padding
 detailed_placement
 mirror_cells

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Hold buffers of a level, against the release target
 
-Hold buffers are the resizer's hold<N> instances, the top ECO port-hold pass's
+Hold buffers are the resizer's hold<N> instances, delay cells or buffers alike, the top ECO port-hold pass's
 *_port_hold_<N> instances and the scan enable's root delay, scan_en_delay_<N>. The final
 count comes from the level's final netlist and fails above the target. The count by stage comes from the 'hold_buffers N' line of each stage's
 cell report (build/LEVEL/reports/<stage>_cells.txt, written by report_cells in
@@ -28,7 +28,10 @@ ROOT = Path(__file__).resolve().parents[1]
 
 # Release targets: hold buffers of each level over all stages, at most
 TARGETS = {"ecmp_partition": 400, "ecmp_top": 600}
-HOLD_CELL = "BUFx2_ASAP7_75t_R"
+# The cells that the flow repairs hold with: the kit's delay cells and the plain hold buffer
+# (repair_hold in flow/lib/backend.tcl). Any other master is listed with a note.
+HOLD_CELLS = ("HB1xp67_ASAP7_75t_R", "HB2xp67_ASAP7_75t_R", "HB3xp67_ASAP7_75t_R", "HB4xp67_ASAP7_75t_R",
+              "BUFx2_ASAP7_75t_R")
 HOLD_NAME = re.compile(r"^(?:hold\d+|.+_port_hold_\d+|scan_en_delay_\d+)$")
 STAGE_LINE = re.compile(r"^hold_buffers\s+(\S+)\s*$", re.M)
 CELLS_SUFFIX = "_cells.txt"
@@ -151,7 +154,7 @@ def main():
           f"{kinds['resizer hold']} hold<N>, {kinds['port hold']} port hold and "
           f"{kinds['scan enable delay']} scan enable delay")
     for master in sorted(masters):
-        note = "" if master == HOLD_CELL else f"  (not {HOLD_CELL})"
+        note = "" if master in HOLD_CELLS else "  (not a hold cell of the flow)"
         print(f"{tag}:   {master:24s} {masters[master]:6d}{note}")
 
     # By stage, where the reports have the count

@@ -46,6 +46,8 @@ set cts_setup_margin 5
 # extraction misses with a margin of its own
 set cts_hold_margin 0
 set cts_hold_buffer BUFx2_ASAP7_75t_R
+# Delay cells for hold repair, which the platform bars with the other *xp* cells (repair_hold)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 set hold_apart_corners {}
 
 # Routing
@@ -60,5 +62,6 @@ set route_threads 8
 set eco_passes {{{ss ff} {setup hold}}}
 set eco_setup_margin 0
 set eco_hold_margin 10
+set eco_hold_block_masters {}
 set eco_hold_buffer_percent 5
 set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -64,6 +64,8 @@ set cts_setup_margin 5
 # extraction misses with a margin of its own
 set cts_hold_margin 0
 set cts_hold_buffer BUFx2_ASAP7_75t_R
+# Delay cells for hold repair, which the platform bars with the other *xp* cells (repair_hold)
+set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 # The stages load SS alone (flow_corners), so hold at FF is repaired after the tree in a session of its own
 set hold_apart_corners {ff}
 set partition_clock_report build/ecmp_partition/reports/views_ss_clock.txt
@@ -104,10 +106,17 @@ set eco_passes {{ss clock} {ff hold} {ss setup} {ff hold} {ss {setup hold design
 # The resizer times the nets that it changes by estimates, not the extraction (it reported +15.4 ps
 # where the next extraction read -3.8 ps on the quality engine), so setup is repaired with margin
 set eco_setup_margin 15
-# Hold is repaired to 25 ps. At 12 ps, the FF pass's buffers on the core_rst_n input read +12.0 ps
-# in the resizer and -9.4 ps at sign-off once routed, and flat timing reads the top's input paths
-# into the partitions 5 to 9 ps worse than the top's own sign-off does.
+# Hold into the partitions, and the port hold pass, is repaired to 25 ps. At 12 ps, the FF pass's
+# buffers on the core_rst_n input read +12.0 ps in the resizer and -9.4 ps at sign-off once routed,
+# and flat timing reads the top's input paths into the partitions 5 to 9 ps worse than the top's
+# own sign-off does.
 set eco_hold_margin 25
+set eco_hold_block_masters {ecmp_partition}
+# Hold captured at the top's own registers and SRAMs is repaired to 10 ps: a margin of 6 ps at FF
+# left 1.5 ps misses after extraction, and flat timing reads these paths as the top's sign-off
+# does. With 25 ps for every path, the first FF pass of release 1.1 (run relT) found 1,789
+# endpoints, 1,337 of them scan hops inside one leaf, and put in 1,854 buffers.
+set eco_own_hold_margin 10
 # The FF passes may take more than 5 % of the cells, because the global route stage repairs SS alone
 set eco_hold_buffer_percent 20
 set eco_leaf_window 25.0

@@ -641,3 +641,16 @@ proc upsize_clock_drivers {limit sizes} {
     }
     puts "clock: $upsized clock drivers upsized for a slew of at most $limit ps at their loads"
 }
+
+# Repair hold with the kit's hold delay cells, then with the plain hold buffer where a delay cell
+# would break setup. The platform bars every *xp* cell, the delay cells HB1xp67 to HB4xp67 among
+# them, so the resizer took BUFx2 for every hold buffer. At FF with a 1 fF load and a 15 ps input
+# edge, HB4xp67 gives 41 ps for 0.102 um2 where BUFx2 gives 15 ps for 0.073 um2 (SS: 80 and 26 ps),
+# and the resizer picks the cell with the most delay for its area. The delay cells are barred again
+# afterwards, so that no other repair uses them.
+proc repair_hold {margin buffer_percent} {
+    unset_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    set_dont_use $::hold_delay_cells
+    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+}

@@ -171,6 +171,60 @@ proc eco_repair_port_hold {corner margin delay_cell inputs} {
     puts "eco: $delayed input paths delayed"
 }
 
+# Repair hold to the level's own margin (eco_own_hold_margin, where a level sets it) and the paths
+# captured inside a hardened block to the given margin, which flat timing needs there. For the
+# repair alone, the hold uncertainty at the blocks' clock pins is raised by the difference; the
+# constraints' own uncertainty is measured on the worst path into a block first.
+proc eco_repair_hold {margin} {
+    set own [expr {[info exists ::eco_own_hold_margin] ? $::eco_own_hold_margin : $margin}]
+    set clock_pins {}
+    set data_pins {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ni $::eco_hold_block_masters} continue
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal]} continue
+            set pin [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            if {[sta::is_clock $pin]} {
+                lappend clock_pins $pin
+            } else {
+                lappend data_pins $pin
+            }
+        }
+    }
+    if {$margin > $own && [llength $clock_pins]} {
+        sta::worst_slack_cmd max
+        set path [lindex [find_timing_paths -to $data_pins -path_delay min -group_path_count 1] 0]
+        set with [get_property $path slack]
+        set_clock_uncertainty -hold 0 $clock_pins
+        set without [get_property [lindex [find_timing_paths -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay min] 0] slack]
+        set uncertainty [expr {$without - $with}]
+        if {$uncertainty < 0 || $uncertainty > 100} {
+            error [format "eco: hold uncertainty %.1f ps measured at [get_full_name [get_property $path endpoint]]" $uncertainty]
+        }
+        set_clock_uncertainty -hold [expr {$uncertainty + $margin - $own}] $clock_pins
+        set raised [get_property [lindex [find_timing_paths -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay min] 0] slack]
+        if {abs($with - $raised - ($margin - $own)) > 0.5} {
+            error [format "eco: the hold uncertainty at the blocks' clock pins moved the slack at [get_full_name [get_property $path endpoint]] from %.1f to %.1f ps, not by %.1f ps" $with $raised [expr {$margin - $own}]]
+        }
+        puts [format "eco: hold repaired to %.1f ps, %.1f ps into %d blocks, whose clock pins take %.1f ps of hold uncertainty for it (%.1f ps in the constraints)" \
+            $own $margin [llength $clock_pins] [expr {$uncertainty + $margin - $own}] $uncertainty]
+    } else {
+        puts [format "eco: hold repaired to %.1f ps" $own]
+    }
+    set into_blocks 0
+    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $own]
+    foreach path $ends {
+        if {[get_property $path endpoint] in $data_pins} {
+            incr into_blocks
+        }
+    }
+    puts "eco: [llength $ends] hold endpoints under the margin, $into_blocks of them inside blocks"
+    repair_hold $own $::eco_hold_buffer_percent
+    if {$margin > $own && [llength $clock_pins]} {
+        unset_clock_uncertainty -hold $clock_pins
+    }
+}
+
 # Repair setup. On a routed layout the resizer builds a net's buffer tree from its wires, or else
 # from its global route, which the global router leaves out for a net that has wires. In the last
 # pass of a clean run of 1fcf91a it could not read the wires of one net and stopped (RSZ-0074)
@@ -259,7 +313,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
         eco_repair_setup $setup_margin rerouted
     }
     if {"hold" in $checks} {
-        repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $::eco_hold_buffer_percent
+        eco_repair_hold $hold_margin
     }
     if {"clock_slew" in $checks} {
         eco_upsize_clock_drivers $::eco_clock_slew_limit $::eco_clock_driver_sizes
