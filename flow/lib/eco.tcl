@@ -171,6 +171,11 @@ proc eco_repair_port_hold {corner margin delay_cell inputs} {
     puts "eco: $delayed input paths delayed"
 }
 
+# Worst hold slack from one pin to another, in ps
+proc eco_hold_slack {from to} {
+    return [get_property [lindex [find_timing_paths -from $from -to $to -path_delay min] 0] slack]
+}
+
 # Repair hold to the level's own margin (eco_own_hold_margin, where a level sets it) and the paths
 # captured inside a hardened block to the given margin, which flat timing needs there. For the
 # repair alone, the hold uncertainty at the blocks' clock pins is raised by the difference; the
@@ -192,33 +197,41 @@ proc eco_repair_hold {margin} {
         }
     }
     if {$margin > $own && [llength $clock_pins]} {
+        # Take the path's ends first, because a new uncertainty frees the paths found before it
         sta::worst_slack_cmd max
         set path [lindex [find_timing_paths -to $data_pins -path_delay min -group_path_count 1] 0]
+        set start [get_property $path startpoint]
+        set end [get_property $path endpoint]
         set with [get_property $path slack]
         set_clock_uncertainty -hold 0 $clock_pins
-        set without [get_property [lindex [find_timing_paths -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay min] 0] slack]
+        set without [eco_hold_slack $start $end]
         set uncertainty [expr {$without - $with}]
         if {$uncertainty < 0 || $uncertainty > 100} {
-            error [format "eco: hold uncertainty %.1f ps measured at [get_full_name [get_property $path endpoint]]" $uncertainty]
+            error [format "eco: hold uncertainty %.1f ps measured at [get_full_name $end]" $uncertainty]
         }
         set_clock_uncertainty -hold [expr {$uncertainty + $margin - $own}] $clock_pins
-        set raised [get_property [lindex [find_timing_paths -from [get_property $path startpoint] -to [get_property $path endpoint] -path_delay min] 0] slack]
+        set raised [eco_hold_slack $start $end]
         if {abs($with - $raised - ($margin - $own)) > 0.5} {
-            error [format "eco: the hold uncertainty at the blocks' clock pins moved the slack at [get_full_name [get_property $path endpoint]] from %.1f to %.1f ps, not by %.1f ps" $with $raised [expr {$margin - $own}]]
+            error [format "eco: the hold uncertainty at the blocks' clock pins moved the slack at [get_full_name $end] from %.1f to %.1f ps, not by %.1f ps" $with $raised [expr {$margin - $own}]]
         }
         puts [format "eco: hold repaired to %.1f ps, %.1f ps into %d blocks, whose clock pins take %.1f ps of hold uncertainty for it (%.1f ps in the constraints)" \
             $own $margin [llength $clock_pins] [expr {$uncertainty + $margin - $own}] $uncertainty]
     } else {
         puts [format "eco: hold repaired to %.1f ps" $own]
     }
+    set blocks [dict create]
+    foreach pin $data_pins {
+        dict set blocks [get_full_name $pin] 1
+    }
+    set ends 0
     set into_blocks 0
-    set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $own]
-    foreach path $ends {
-        if {[get_property $path endpoint] in $data_pins} {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $own] {
+        incr ends
+        if {[dict exists $blocks [get_full_name [get_property $path endpoint]]]} {
             incr into_blocks
         }
     }
-    puts "eco: [llength $ends] hold endpoints under the margin, $into_blocks of them inside blocks"
+    puts "eco: $ends hold endpoints under the margin, $into_blocks of them inside blocks"
     repair_hold $own $::eco_hold_buffer_percent
     if {$margin > $own && [llength $clock_pins]} {
         unset_clock_uncertainty -hold $clock_pins
