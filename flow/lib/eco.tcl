@@ -176,10 +176,13 @@ proc eco_hold_slack {from to} {
     return [get_property [lindex [find_timing_paths -from $from -to $to -path_delay min] 0] slack]
 }
 
-# Repair hold to the level's own margin (eco_own_hold_margin, where a level sets it) and the paths
-# captured inside a hardened block to the given margin, which flat timing needs there. For the
-# repair alone, the hold uncertainty at the blocks' clock pins is raised by the difference; the
-# constraints' own uncertainty is measured on the worst path into a block first.
+# Repair hold to the level's own margin (eco_own_hold_margin, where a level sets it), and to the
+# given margin the paths captured inside a hardened block and at the registers that capture a data
+# input, which flat timing reads worse than the level's own sign-off (it counts the inputs' budgets
+# from the mean of every register, the blocks' included). For the repair alone, the hold
+# uncertainty at those clock pins is raised by the difference; the constraints' own uncertainty is
+# measured on the worst path into a block first. The scan enable and the inputs of the port hold
+# pass (eco_port_hold_inputs) are left to their own repairs, since they reach most registers.
 proc eco_repair_hold {margin} {
     set own [expr {[info exists ::eco_own_hold_margin] ? $::eco_own_hold_margin : $margin}]
     set clock_pins {}
@@ -196,9 +199,27 @@ proc eco_repair_hold {margin} {
             }
         }
     }
+    set input_registers 0
     if {$margin > $own && [llength $clock_pins]} {
         # Take the path's ends first, because a new uncertainty frees the paths found before it
         sta::worst_slack_cmd max
+        set excluded [concat scan_en [expr {[info exists ::eco_port_hold_inputs] ? $::eco_port_hold_inputs : {}}]]
+        set inputs {}
+        foreach port [all_inputs -no_clocks] {
+            regexp {^([^\[]+)} [get_name $port] -> bus
+            if {$bus ni $excluded} {
+                lappend inputs $port
+            }
+        }
+        set captured [dict create]
+        foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+            set cell [get_cells -of_objects [get_property $path endpoint]]
+            if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
+                dict set captured [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
+            }
+        }
+        set input_registers [dict size $captured]
+        lappend clock_pins {*}[dict values $captured]
         set path [lindex [find_timing_paths -to $data_pins -path_delay min -group_path_count 1] 0]
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
@@ -214,8 +235,8 @@ proc eco_repair_hold {margin} {
         if {abs($with - $raised - ($margin - $own)) > 0.5} {
             error [format "eco: the hold uncertainty at the blocks' clock pins moved the slack at [get_full_name $end] from %.1f to %.1f ps, not by %.1f ps" $with $raised [expr {$margin - $own}]]
         }
-        puts [format "eco: hold repaired to %.1f ps, %.1f ps into %d blocks, whose clock pins take %.1f ps of hold uncertainty for it (%.1f ps in the constraints)" \
-            $own $margin [llength $clock_pins] [expr {$uncertainty + $margin - $own}] $uncertainty]
+        puts [format "eco: hold repaired to %.1f ps, %.1f ps into %d blocks and at %d registers that capture a data input, whose clock pins take %.1f ps of hold uncertainty for it (%.1f ps in the constraints)" \
+            $own $margin [expr {[llength $clock_pins] - $input_registers}] $input_registers [expr {$uncertainty + $margin - $own}] $uncertainty]
     } else {
         puts [format "eco: hold repaired to %.1f ps" $own]
     }
