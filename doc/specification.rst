@@ -545,12 +545,20 @@ inputs have a hold time of 50 ps, which needs hold buffers at the fast corner.
 Hold is repaired to the constraints' uncertainty alone at the clock tree and
 global route stages, with no margin of their own. The ECO on the extracted
 layout adds a margin that was measured against the final extraction: 10 ps in
-the partition and 25 ps at the top. An input port's hold is counted from the
+the partition and at the top's own registers and SRAMs, and 25 ps on the
+paths into the partitions, which flat timing reads up to 9 ps worse than the
+top's own sign-off. An input port's hold is counted from the
 mean register arrival with the early derate, against a capture clock with the
 late derate. With about 235 ps of insertion at SS the derates alone take
 23 ps, so every register that captures an input directly needs more than 10 ps
 of delay beyond its input buffer even on a tree without skew. These input
-registers take most of the partition's hold buffers.
+registers take most of the partition's hold delay.
+
+Hold is repaired with the kit's delay cells ``HB1xp67`` to ``HB4xp67`` (RVT),
+which give about 2.7 times the delay of ``BUFx2`` at FF for 1.4 times its
+area, and with ``BUFx2`` only where a delay cell would break setup. The flow
+frees the delay cells for hold repair alone; every other repair keeps to the
+platform's cells without ``xp``.
 
 Each clock gate is placed at the median of its registers before the tree is
 built, and each leaf buffer at the median of its registers after it, so that

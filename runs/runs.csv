@@ -158,3 +158,13 @@ t17_relU_a455c9b_top,2026-12-23,a455c9b,ecmp_top,signoff,16.5,0.0,25.0,0,0,2631.
 t16_restitch_odb_removal,2026-12-23,uncommitted,ecmp_partition,4_cts,,,,,,,
 t16_restitch_parasitics_state,2026-12-23,uncommitted,ecmp_partition,4_cts,,,,,,,
 t16_scan_enable_no_port_buffer,2026-12-23,uncommitted,ecmp_partition,4_cts,,,,,,,
+t18_relV_dc78b41_partition,2026-12-24,dc78b41,ecmp_partition,signoff,14.2,0.0,7.7,0,0,2173.2,16107
+t18_relV_dc78b41_top,2026-12-24,dc78b41,ecmp_top,signoff,15.9,0.0,25.0,0,0,2630.4,20455
+t18_relV_dc78b41_flat_func_ss,2026-12-24,dc78b41,ecmp_top,flat,8.9,0.0,27.9,,,,
+t18_relV_dc78b41_flat_func_ff,2026-12-24,dc78b41,ecmp_top,flat,142.8,0.0,7.7,,,,
+t18_hb_partition_cts,2026-12-24,39f72d5,ecmp_partition,4_cts,3.0,0.0,0.0,,,2143.9,15613
+t18_relW_e517123_partition,2026-12-24,e517123,ecmp_partition,signoff,9.7,0.0,10.0,0,0,2155.7,15720
+t18_relW_e517123_top,2026-12-24,e517123,ecmp_top,signoff,16.0,0.0,8.6,0,0,2493.4,18500
+t18_relW_e517123_flat_func_ss,2026-12-24,e517123,ecmp_top,flat,0.0,0.0,23.5,,,,
+t18_relW_e517123_flat_func_ff,2026-12-24,e517123,ecmp_top,flat,143.3,0.0,-2.5,,,,
+t18_leaf_floor_latest_pin,2026-12-24,uncommitted,ecmp_top,5_3_eco,,,,,,,

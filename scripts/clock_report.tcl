@@ -28,25 +28,6 @@ source scripts/load_level.tcl
 load_final_level clock_report $level $corner constraints/$level/func.sdc
 sta::worst_slack_cmd max
 
-# Rising-edge arrival midway between early and late, in ps
-proc arrival {pin} {
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
-            lappend times [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
-        }
-        $paths finish
-    }
-    if {![llength $times]} {
-        return ""
-    }
-    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
-}
-
 proc clock_pins_of {pins} {
     set found {}
     foreach pin $pins {

@@ -70,3 +70,23 @@ proc load_final_level {tag level corner sdc {partition_netlist build/ecmp_partit
     set ::clock_tree_built 1
     read_sdc $sdc
 }
+
+# Rising-edge arrival of a clock pin midway between early and late, in ps, or "" where no
+# propagated clock reaches it (scripts/clock_report.tcl, scripts/clock_spread.tcl)
+proc arrival {pin} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop} [$path tag] -> clock]} continue
+            lappend times [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time rise]}]]
+        }
+        $paths finish
+    }
+    if {![llength $times]} {
+        return ""
+    }
+    return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
+}
