@@ -91,16 +91,33 @@ flat timing counts the inputs' budgets from the mean of every register, the
 partitions' included (278.3 ps there), and the ECO had repaired them to the
 top's own 10 ps. Commit ``54997c7`` gives those registers 25 ps (above).
 
+In hold2, the first FF pass found 208 endpoints under the margins (8 into
+the partitions, 108 registers capturing a data input raised to 25 ps) and the
+top ended with 322 hold buffers (141 at the clock tree stage, 181 in the ECO).
+Flat hold at FF became +6.5 ps (``hit_length[46]`` into
+``u_partition3/h_length[4]_reg``) and both flat hold checks passed. Its
+sign-off, run with ``--record`` (figures written, not compared), gave
+``SIGNOFF PASS ecmp_top: 29 passed`` with +15.7 ps of setup, +8.6 ps of hold,
+2,504.1 um2 of cells, 165.62 mW and 18,605 placed cells; the project checks
+were run by hand as ``make signoff`` runs them (scan shift, flat timing,
+clocks, hold buffers, layout), since ``make`` would have rebuilt the partition's
+ECO stage, whose inputs changed. Scan shift, the layout checks and both
+hold-buffer checks passed; flat setup at SS and the top's skew failed.
+``runs/signoff.csv`` takes the partition's figures from a ``--record`` run on
+relW (``SIGNOFF PASS ecmp_partition: 28 passed``, record not applicable) and
+the top's from hold2. The partition's ECO and final stages of ``54997c7``,
+run again on relW's routed partition, were byte-equal to relW's.
+
 Flat setup at SS
 ~~~~~~~~~~~~~~~~
 
-relW's flat timing read +0.0 ps of setup at SS, on ``hit_hash_b[72]`` into
-``u_partition2/h_hash_b[8]_reg``. The partition's hold repair put an
+relW's flat timing read +0.0 ps of setup at SS, and hold2's -0.1 ps (the
+check fails there), on ``hit_hash_b[72]`` into ``u_partition2/h_hash_b[8]_reg``. The partition's hold repair put an
 ``HB4xp67`` (127.5 ps at SS there) on that input, and the resizer lets a hold
 cell use setup slack down to its setup margin, which the flow leaves at 0. The
 partition's own sign-off read +9.7 ps of setup, since its input budget counts
-from the partition's registers. The check passes at 0.0 ps, but the release's
-target of at least +5 ps of flat setup is missed. A setup margin for the hold
+from the partition's registers. The release's target of at least +5 ps of flat
+setup is missed in both runs. A setup margin for the hold
 repair of the partition was not tried in this session: it changes the
 partition from its clock tree stage on and so the whole top.
 
@@ -145,15 +162,22 @@ anything, sets a floor at the latest own register less 25 ps (454.3 ps in
 relW), and delays each leaf more than 15 ps below the floor by copies of its
 own buffer behind it, so that the trunk above keeps its wires and loads. It
 delayed 39 of 126 leaves by 45 copies in relW's first ECO pass (about 24 ps a
-copy, read in the session), whose route ended without violations. The run was
-stopped in the second pass to free the machine for the margin fix above, so no
-skew was measured after routing. Its first form, with the floor at the latest
+copy, read in the session), whose route ended without violations. Read on the
+extraction of that pass's routed database (commit ``19b858a`` of the branch),
+the top's own registers spread from 439.6 to 478.4 ps (38.8 ps, against 410.1
+to 479.3 ps before the pass), with the cfg_clk leaves at the late end; with the
+SRAM's clock pin at 517.1 ps, the own clock pins spread 77.5 ps. The run was
+stopped in its fourth pass to free the machine for the margin fix above, so its
+final layout, flat timing and sign-off were not made. Its first form, with the floor at the latest
 own clock pin including the SRAM (488.6 ps), put two or three copies on
 nearly every leaf and was stopped in the first pass. Hanging the SRAM's gate on
 an earlier register net on the routed database moved that pin to 440.5 ps in
 the session, but the next resizer command stopped on EST-0104 (inconsistent
 parasitics state), with the gate's input reconnected either through odb or
-through OpenSTA's ``disconnect_pin`` and ``connect_pin``.
+through OpenSTA's ``disconnect_pin`` and ``connect_pin``. A reconnection in
+an ECO pass of its own, routed and extracted before the next pass reads it, was
+not tried. With the registers at 38.8 ps, the SRAM pin is what keeps the top's
+own skew above 50 ps.
 
 Not run
 -------

@@ -99,6 +99,49 @@ The top is drawn at 3.55:1 rather than 3.5:1: at the die area goal, 3.5:1
 leaves a north strip of 17.4 um over the partitions, and a narrower west
 column crowds the quality engine's routing (see the top's record).
 
+## After release 1.1
+
+`main` holds flow changes that are not a release (record *Hold delay cells,
+hold margins by path class, and the top's skew*). Hold is repaired with the
+kit's delay cells `HB1xp67` to `HB4xp67`, which the platform bars with its
+other `xp` cells, and the top's ECO repairs hold to 10 ps between its own
+registers and to 25 ps into the partitions and at the registers that capture
+a data input, where it repaired 25 ps everywhere before. The figures below are
+from a clean-checkout `make signoff` of commit `e517123` (run relW) for the
+partition, and for the top from the ECO and final stages of commit `54997c7`,
+whose change lies inside the top's ECO, run on relW's routed top (run hold2).
+Both levels gave SIGNOFF PASS (the partition's 29 checks in relW's `make
+signoff`; the top's 29 in hold2's `signoff run --record`, which writes the
+figures rather than comparing them). `runs/signoff.csv` holds the partition's
+figures from a `--record` run on relW and the top's from hold2. No second
+build of these commits was made, and `signoff run --release` was not run.
+
+| Figure | Release 1.1 (relT) | `main` (relW, hold2) |
+|---|---|---|
+| Hold buffers, partition (clock tree + global route + ECO) | 596 + 12 + 146 = 754 | 272 + 9 + 88 = 369 (target 400: met) |
+| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 141 + 0 + 181 = 322 (target 600: met) |
+| Partition setup / hold at sign-off | +14.2 / +7.7 ps | +9.7 / +10.0 ps |
+| Partition cell area, power, placed cells | 2,173.2 um2, 38.36 mW, 16,107 | 2,155.7 um2, 38.34 mW, 15,720 |
+| Top setup / hold at sign-off | +16.5 / +25.0 ps | +15.7 / +8.6 ps |
+| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,504.1 um2, 165.62 mW, 18,605 |
+| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -0.1 / +6.5 ps (setup fails) |
+| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 103.9 / 103.9 ps (both missed) |
+| Partition skew at SS / FF | 48.6 / 29.0 ps | 48.8 / 28.5 ps |
+
+On `main`, `make check-flat-timing` fails: setup at SS reads -0.1 ps from
+`hit_hash_b[72]` into `u_partition2/h_hash_b[8]_reg`. The partition's hold
+repair put an `HB4xp67` (127.5 ps at SS in relW) on that input, and the
+resizer lets a hold cell take setup slack down to the repair's setup margin,
+which the flow leaves at 0; the partition's own sign-off counts that input from
+its own registers and reads +9.7 ps. A setup margin for the partition's hold
+repair was not tried. The top's skew is worse than in release 1.1 because the
+clock pin of the quality engine's SRAM `u_quality_engine.u_load.u_state.u_macro`
+came out 34 ps after the latest register in this build's routed tree; an
+attempt on the leaves (branch `attempt/leaf-floor`) brought the top's own
+registers within 38.8 ps after its first ECO pass, which leaves that SRAM pin
+as the cause (record *Hold delay cells, hold margins by path class, and the
+top's skew*).
+
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of
@@ -136,29 +179,27 @@ wire end on a worker edge*.
 
 Open:
 
-- the hold buffers miss release 1.1's targets at both levels: 754 a partition
-  against 400, and 2,199 at the top against 600. In the partition, 373 of the
-  548 hold-buffer chains end at a register's `D` whose worst hold path starts
-  at an input port. The port budget counts from the register nearest the mean
-  arrival with the early derate against a capture clock with the late derate,
-  which alone takes about 23 ps, so every register that captures an input
-  directly needs delay. At the top, the first FF pass of the ECO found 1,789
-  endpoints under its 25 ps margin, 1,337 of them scan hops inside one leaf,
-  which have no skew, and put in 1,854 buffers. That margin was set for the
-  input paths into the partitions (the reason beside the setting); one margin
-  for every path is the cause. Three attempts were made on the partition
-  (record *Hold buffers and clock trees fixed at their causes*); none was made
-  on the top's ECO margin in this release;
-- the top's clock skew misses release 1.1's targets: 86.5 ps at SS over all
-  11,549 register and macro clock pins against 80 ps, and 86.5 ps over the
-  top's own against 50 ps. The top's own registers are levelled to the
-  partitions by delay buffers on the trunk (record *Hold endpoints and their
-  causes, stage by stage*). No attempt on the top's tree was made in this
-  release beyond the FF hold session, so this target has not had the three
-  attempts that would close it as out of reach;
-- `make signoff` ends with exit status 2 because of the two misses above
-  (`make check-hold-buffers` at both levels and `make check-clocks` at the
-  top), with both sign-off runs passing;
+- release 1.1 misses its hold-buffer targets at both levels (754 a partition
+  against 400, 2,199 at the top against 600). `main` meets them in its builds
+  (369 and 322, see *After release 1.1*) with the kit's delay cells and the
+  top's hold margins by path class, but is not a release: it fails flat setup
+  at SS by 0.1 ps, no second build of it was made, and its top figures come
+  from a restart of the ECO on relW's routed top;
+- the top's clock skew misses its targets in release 1.1 (86.5 ps at SS over
+  all 11,549 register and macro clock pins against 80 ps, and over the top's
+  own against 50 ps) and on `main` (103.9 ps for both). Two attempts were made
+  after release 1.1: delaying the early leaves against a floor below the
+  latest register by copies of their own buffers (branch
+  `attempt/leaf-floor`, the top's own registers within 38.8 ps after its first
+  ECO pass, stopped before its final stage), and hanging the quality engine's
+  late SRAM clock gate on an earlier net on the routed layout, which stopped on
+  EST-0104. The late SRAM clock pin is the remaining cause; a reconnection in
+  an ECO pass of its own was not tried;
+- flat timing on `main` fails setup at SS by 0.1 ps, behind a partition
+  input's hold delay cell (see *After release 1.1*); release 1.1 passes it;
+- `make signoff` of release 1.1 ends with exit status 2 because of its missed
+  hold-buffer and skew targets, with both sign-off runs passing; on `main` it
+  would end with exit status 2 because of the top's skew and flat setup;
 - the partition's IR drop is 0.277 % on VDD, now worst at the sized-up tree
   driver `clkbuf_2_1_0_core_clk_regs`. No check holds every rail to its via
   stacks, and the sign-off's design rule check of the new stacks ran on a
@@ -173,7 +214,7 @@ Open:
   at SS, and it leaves the data inputs alone;
 - the ECO's setup repair could not read the wires of one net in the run of
   `1fcf91a` (RSZ-0074). The cause inside the resizer was not found;
-- flat timing passes with little margin: +8.8 ps of setup at SS
+- in release 1.1, flat timing passes with little margin: +8.8 ps of setup at SS
   (`result_ready[2]` into `u_partition2`) and +7.7 ps of hold at FF;
 - duplicated code was left in the flow library, because it is an input of
   every stage of the release: `upsize_clock_drivers` repeats most of
