@@ -40,33 +40,6 @@ proc clock_pins_of {pins} {
     return [dict values $found]
 }
 
-# Every clock pin of every macro: instances whose cell is not one of the kit's standard cells
-proc macro_clock_pins {} {
-    set found {}
-    set macros 0
-    set names {}
-    foreach lib_cell [get_lib_cells -quiet */*] {
-        set name [get_name $lib_cell]
-        if {[string match *_ASAP7_75t_* $name] || [dict exists $names $name]} continue
-        dict set names $name 1
-        foreach inst [get_cells -quiet -hierarchical -filter "ref_name==$name" *] {
-            incr macros
-            set clocked 0
-            foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-                if {[sta::is_clock $pin]} {
-                    dict set found [get_full_name $pin] $pin
-                    incr clocked
-                }
-            }
-            if {!$clocked} {
-                puts "clock_report: FAIL macro [get_full_name $inst] ($name) has no clocked pin"
-                exit 1
-            }
-        }
-    }
-    return [list $macros [dict values $found]]
-}
-
 # Union of groups of pins, by name
 proc union_pins {args} {
     set found {}
@@ -143,7 +116,7 @@ if {$level eq "ecmp_top"} {
 }
 
 # Registers with every macro clock pin, at the top also the top's own of them, against the skew ceilings
-lassign [macro_clock_pins] macro_count macro_pins
+lassign [macro_clock_pins clock_report] macro_count macro_pins
 set clock_pins [union_pins $all $macro_pins]
 puts [format "clock_report: %s %s: %d macros with %d clock pins, %d of them beside the %d register clock pins" \
     $level $corner $macro_count [llength $macro_pins] [expr {[llength $clock_pins] - [llength $all]}] [llength $all]]

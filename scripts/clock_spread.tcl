@@ -27,16 +27,7 @@ proc driver_of {pin} {
 }
 
 # Register clock pins and every clock pin of a macro, the partitions' own excepted for GROUP own
-set pins [all_registers -clock_pins]
-foreach inst [get_cells *] {
-    set name [get_property $inst ref_name]
-    if {[string match *_ASAP7_75t_* $name] || $name eq "ecmp_partition"} continue
-    foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
-        if {[sta::is_clock $pin]} {
-            lappend pins $pin
-        }
-    }
-}
+set pins [concat [all_registers -clock_pins] [lindex [macro_clock_pins clock_spread] 1]]
 set rows {}
 set seen {}
 foreach pin $pins {

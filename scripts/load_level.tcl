@@ -90,3 +90,31 @@ proc arrival {pin} {
     }
     return [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2}]
 }
+
+# Every clock pin of every macro, as {count pins}: instances, at any depth, whose cell is not one of
+# the kit's standard cells. Stops with a FAIL line under the tag on a macro without a clocked pin.
+proc macro_clock_pins {tag} {
+    set found {}
+    set macros 0
+    set names {}
+    foreach lib_cell [get_lib_cells -quiet */*] {
+        set name [get_name $lib_cell]
+        if {[string match *_ASAP7_75t_* $name] || [dict exists $names $name]} continue
+        dict set names $name 1
+        foreach inst [get_cells -quiet -hierarchical -filter "ref_name==$name" *] {
+            incr macros
+            set clocked 0
+            foreach pin [get_pins -of_objects $inst -filter "direction==input"] {
+                if {[sta::is_clock $pin]} {
+                    dict set found [get_full_name $pin] $pin
+                    incr clocked
+                }
+            }
+            if {!$clocked} {
+                puts "$tag: FAIL macro [get_full_name $inst] ($name) has no clocked pin"
+                exit 1
+            }
+        }
+    }
+    return [list $macros [dict values $found]]
+}
