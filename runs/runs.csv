@@ -172,3 +172,5 @@ t18_leaf_floor_19b858a_pass0,2026-12-24,19b858a,ecmp_top,5_3_eco,,,,,,,
 t18_hold2_54997c7_top,2026-12-24,54997c7,ecmp_top,signoff,15.7,0.0,8.6,0,0,2504.1,18605
 t18_hold2_54997c7_flat_func_ss,2026-12-24,54997c7,ecmp_top,flat,-0.1,-0.1,23.7,,,,
 t18_hold2_54997c7_flat_func_ff,2026-12-24,54997c7,ecmp_top,flat,143.7,0.0,6.5,,,,
+t18_eco_repair_hold_freed_paths,2026-12-24,39f72d5,ecmp_top,5_2_route,,,,,,,
+t18_sram_gate_hang_est0104,2026-12-24,uncommitted,ecmp_top,5_2_route,,,,,,,

@@ -74,7 +74,14 @@ also the clock pins of the top's registers that capture a data input (commit
 partition (8.0 ps), sets 23.0 ps, checks that the slack of that path moved by
 the 15 ps difference, and stops otherwise. The first form freed the paths found
 before the change and crashed (segmentation fault) on relV's routed top; it
-now takes the path's ends first.
+now takes the path's ends first. The crash, in a session of the ECO's hold repair without the
+repair on relV's ``5_2_route.odb`` at FF (run row
+``t18_eco_repair_hold_freed_paths``)::
+
+   Signal 11 received
+    2# sta::PathExpanded::expand(sta::Path const*, bool)
+    4# sta::Properties::getProperty(sta::PathEnd*, ...)
+
 
 On relW's routed top at FF, on estimates, 186 endpoints fell under the two
 margins of ``e517123`` and 1,895 under 25 ps for every path; with the input
@@ -102,7 +109,17 @@ sign-off, run with ``--record`` (figures written, not compared), gave
 were run by hand as ``make signoff`` runs them (scan shift, flat timing,
 clocks, hold buffers, layout), since ``make`` would have rebuilt the partition's
 ECO stage, whose inputs changed. Scan shift, the layout checks and both
-hold-buffer checks passed; flat setup at SS and the top's skew failed.
+hold-buffer checks passed; flat setup at SS and the top's skew failed. The tools' lines::
+
+   SIGNOFF PASS ecmp_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   flat_timing: func ss: setup WNS -0.1 ps, TNS -0.1 ps, hold WNS 23.7 ps, across partition edges setup -0.1 ps, hold 36.2 ps
+   flat_timing: FAIL func ss
+   flat_timing: func ff: setup WNS 143.7 ps, TNS 0.0 ps, hold WNS 6.5 ps, across partition edges setup 143.7 ps, hold 6.5 ps
+   clock_report: FAIL registers and macros skew 103.9 ps is above the 80.0 ps ceiling at ss
+   clock_report: FAIL top registers and macros skew 103.9 ps is above the 50.0 ps ceiling at ss
+   hold_buffers: ecmp_partition: PASS 369 hold buffers, within the target of 400
+   hold_buffers: ecmp_top: PASS 322 hold buffers, within the target of 600
+
 ``runs/signoff.csv`` takes the partition's figures from a ``--record`` run on
 relW (``SIGNOFF PASS ecmp_partition: 28 passed``, record not applicable) and
 the top's from hold2. The partition's ECO and final stages of ``54997c7``,
@@ -174,7 +191,13 @@ nearly every leaf and was stopped in the first pass. Hanging the SRAM's gate on
 an earlier register net on the routed database moved that pin to 440.5 ps in
 the session, but the next resizer command stopped on EST-0104 (inconsistent
 parasitics state), with the gate's input reconnected either through odb or
-through OpenSTA's ``disconnect_pin`` and ``connect_pin``. A reconnection in
+through OpenSTA's ``disconnect_pin`` and ``connect_pin``. In that probe on relW's
+``5_2_route.odb`` with its extraction (run row
+``t18_sram_gate_hang_est0104``), the SRAM pin read 513.6 ps before and 440.5 ps
+after the reconnection, then ``insert_buffer`` stopped::
+
+   [ERROR EST-0104] inconsistent parasitics state
+ A reconnection in
 an ECO pass of its own, routed and extracted before the next pass reads it, was
 not tried. With the registers at 38.8 ps, the SRAM pin is what keeps the top's
 own skew above 50 ps.
@@ -184,4 +207,6 @@ Not run
 
 No second build of ``e517123`` or ``54997c7`` was made, so repeatability of
 these commits was not compared. ``scripts/hold_causes.sh`` was not run on relW.
-The integration notes' figures were not made again.
+The integration notes' figures were not made again. The routed layout
+pictures were drawn again from relW's partition and hold2's top; the placed
+ones are still relT's.

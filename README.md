@@ -33,8 +33,10 @@ Release 1.0.1 (commit `aee2f2a`, run relR) is the previous release. Release 1.0
 Figures are from the release build of 1.1 (run relT, flow of commit
 `a455c9b`) unless the last column names another run. The second build relU gave
 byte-equal layouts and the same figures. Both levels are on the RTL of commit
-`d8b9693`. The layout pictures in `doc/images` are drawn from relT's placed and
-routed databases with `flow/image.py`.
+`d8b9693`. The layout pictures in `doc/images` are drawn with `flow/image.py`:
+the placed ones from relT's placed databases, the routed ones from the latest
+routed databases of `main` (the partition of relW, the top of hold2, see
+*After release 1.1*).
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
