@@ -48,6 +48,8 @@ set cts_hold_margin 0
 set cts_hold_buffer BUFx2_ASAP7_75t_R
 # Delay cells for hold repair, which the platform bars with the other *xp* cells (repair_hold)
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+# Hold repair keeps the ECO's setup margin (eco_setup_margin below)
+set hold_setup_margin 20
 set hold_apart_corners {}
 
 # Routing
@@ -60,7 +62,10 @@ set route_threads 8
 # ECO and fill. A hold margin of 6 ps left a 5.6 ps miss at SS on a scan input after the final
 # extraction, against the port registers' mean clock.
 set eco_passes {{{ss ff} {setup hold}}}
-set eco_setup_margin 0
+# Setup is repaired to 20 ps, because flat timing reads the hit inputs about 10 ps worse than the
+# partition alone: the top's longer clock tree costs more variation than its crossing saves. An
+# HB4xp67 hold cell on hit_hash_b[8] left 10.2 ps here and -0.1 ps in flat timing (runs relW, hold2).
+set eco_setup_margin 20
 set eco_hold_margin 10
 set eco_hold_block_masters {}
 set eco_hold_buffer_percent 5

@@ -66,6 +66,7 @@ set cts_hold_margin 0
 set cts_hold_buffer BUFx2_ASAP7_75t_R
 # Delay cells for hold repair, which the platform bars with the other *xp* cells (repair_hold)
 set hold_delay_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+set hold_setup_margin 0
 # The stages load SS alone (flow_corners), so hold at FF is repaired after the tree in a session of its own
 set hold_apart_corners {ff}
 set partition_clock_report build/ecmp_partition/reports/views_ss_clock.txt
@@ -91,11 +92,12 @@ set route_setup_margin 5
 set route_hold_margin 0
 set route_threads 8
 
-# ECO and fill. The first pass delays the register leaves that the routed tree left more than
-# 25 ps early at SS, because the quality engine's leaves came out up to 90 ps early and its setup
-# missed by 26 ps after the SS pass. Hold is then repaired at FF alone, then slew and setup at SS
-# alone, then hold at FF again, because the SS pass's resizing left two 12 ps hold misses in the
-# timestamp counter. A margin of 6 ps at FF left 1.5 ps misses after extraction. A last pass
+# ECO and fill. The first pass delays the register leaves that the routed tree left early at SS
+# (eco_leaf_* below), for the skew target and because the quality engine's leaves came out up to
+# 90 ps early and its setup missed by 26 ps after the SS pass. It also hangs a late SRAM clock gate
+# on an earlier net. Hold is then repaired at FF alone, then slew and setup at SS alone, then hold
+# at FF again, because the SS pass's resizing left two 12 ps hold misses in the timestamp
+# counter. A margin of 6 ps at FF left 1.5 ps misses after extraction. A last pass
 # repairs slew, capacitance, setup and hold at SS again, because the second hold pass loaded three
 # select nets past the slew limit (0.329 ns), the first setup pass left -3.8 ps on extraction,
 # and hold at SS came out at -0.7 ps from scan_in into a partition, whose hold check at SS
@@ -120,8 +122,18 @@ set eco_own_hold_margin 10
 # The FF passes may take more than 5 % of the cells, because the global route stage repairs SS alone
 set eco_hold_buffer_percent 20
 set eco_leaf_window 25.0
-set eco_leaf_delay_cell BUFx2_ASAP7_75t_L
+# The release's skew target for the top's own registers and macros is 50 ps at SS. Every leaf is
+# delayed to within the tolerance of 25 ps below the latest own clock pin (the cfg_clk leaves behind
+# the divider gate and the quality engine's SRAM gates, which are not delayed), so that the own
+# clock pins stay within about 40 ps. A copy of a BUFx8 leaf behind itself adds about 31 ps at SS.
+set eco_leaf_spread 25.0
+set eco_leaf_tolerance 15.0
 set eco_leaf_excluded_gates {u_clock_divider.u_clock_gate.u_icg}
+# The quality engine's SRAM clock gates are hung on the tree at the clock tree stage on estimates.
+# Routed, the load SRAM's gate sat at the far end of a leaf net, and the SRAM was clocked 66 ps
+# after the own registers' mean at SS (run hold2).
+set eco_macro_clock_window 20.0
+set eco_macro_clock_reach 60.0
 # The clock slew limit is 60 ps at TT. The extraction after the leaf's new route can read a few ps more.
 set eco_clock_slew_limit 55.0
 set eco_clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}

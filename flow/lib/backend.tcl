@@ -649,8 +649,9 @@ proc upsize_clock_drivers {limit sizes} {
 # and the resizer picks the cell with the most delay for its area. The delay cells are barred again
 # afterwards, so that no other repair uses them.
 proc repair_hold {margin buffer_percent} {
+    set options [list -hold -hold_margin $margin -setup_margin $::hold_setup_margin -max_buffer_percent $buffer_percent]
     unset_dont_use $::hold_delay_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    repair_timing {*}$options
     set_dont_use $::hold_delay_cells
-    repair_timing -hold -hold_margin $margin -max_buffer_percent $buffer_percent
+    repair_timing {*}$options
 }

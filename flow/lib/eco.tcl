@@ -13,10 +13,17 @@ proc eco_cell_state {inst} {
     return [list [$inst getLocation] [[$inst getMaster] getName]]
 }
 
-# Delay each register leaf of core_clk that the routed tree brings early, in front of its leaf
-# buffer, until its registers sit within the window of the mean. The tree is balanced on estimates,
-# and the routed clock of the top's west column came up to 90 ps earlier than its neighbours.
-proc eco_balance_register_leaves {corner window delay_cell excluded_gates} {
+# Delay each register leaf of core_clk that the routed tree brings early, until its registers sit
+# within the tolerance of a floor: the mean of the leaves less the window, or the latest clock pin
+# of the level's own registers less the spread, whichever is later. The tree is balanced
+# on estimates, and the routed clock of the top's west column came up to 90 ps earlier than its
+# neighbours. Every leaf is measured on the extraction before anything changes, and the delay is a
+# copy of the leaf's buffer behind it, so that the trunk net above the leaf keeps its wires and
+# loads. In front of the leaf, a delay buffer took the trunk's load off, its wires were routed
+# again, and a shared trunk net came out faster: in relV the leaves behind net7280 came out 5 ps
+# later for a buffer that the session had counted 22 ps, and its sibling leaf_103, which the
+# session read on an estimate once net7280 had changed, 9 ps earlier.
+proc eco_plan_register_leaves {corner window spread excluded_gates} {
     set block [ord::get_db_block]
     set leaves [dict create]
     foreach net [$block getNets] {
@@ -39,32 +46,102 @@ proc eco_balance_register_leaves {corner window delay_cell excluded_gates} {
         if {$gate ne ""} continue
         dict set leaves [[$driver getInst] getName] $pins
     }
+
     sta::worst_slack_cmd max
+    set registers [dict get [eco_own_clock_pins] registers]
+    set latest [tcl::mathfunc::max {*}[lmap pin $registers {mean_clock_arrival_at [list $pin] $corner}]]
     set target [mean_clock_arrival_at [concat {*}[dict values $leaves]] $corner]
+    set floor [expr {max($target - $window, $latest - $spread)}]
+    set arrivals [dict map {buffer pins} $leaves {mean_clock_arrival_at $pins $corner}]
+    puts [format "eco: %d register leaves, mean %.1f ps, latest own register %.1f ps, floor %.1f ps at %s" \
+        [dict size $leaves] $target $latest $floor $corner]
+    return [dict create leaves $leaves arrivals $arrivals latest $latest floor $floor]
+}
+
+# The clock pins of the level's own registers, and the clock gates of macros other than hardened
+# blocks with the macro pin that each drives
+proc eco_own_clock_pins {} {
+    set registers {}
+    set gates [dict create]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [$inst getMaster]
+        if {[regexp {^(SDF|DFF)} [$master getName]]} {
+            lappend registers [get_pins [$inst getName]/CLK]
+            continue
+        }
+        if {![$master isBlock] || [$master getName] in $::eco_hold_block_masters} continue
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net eq "NULL" || ![$term isInputSignal]} continue
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+                dict set gates [[$driver getInst] getName] [get_pins [$inst getName]/[[$term getMTerm] getName]]
+            }
+        }
+    }
+    return [dict create registers $registers gates $gates]
+}
+
+# Delay the leaves of the plan that sit more than the tolerance below its floor, by copies of
+# their own buffer behind them, and measure each leaf again after each copy
+proc eco_balance_register_leaves {plan corner tolerance} {
+    set block [ord::get_db_block]
+    set floor [dict get $plan floor]
     set delayed 0
     set added 0
-    dict for {buffer pins} $leaves {
+    dict for {buffer pins} [dict get $plan leaves] {
+        set arrival [dict get $plan arrivals $buffer]
+        set before $arrival
         set count 0
-        while {$count < 6} {
-            set early [expr {$target - [mean_clock_arrival_at $pins $corner]}]
-            if {$early <= $window} break
+        while {$count < 4 && $floor - $arrival > $tolerance} {
+            set net [[sta::sta_to_db_pin [lindex $pins 0]] getNet]
+            set driver [[$net getFirstOutput] getInst]
+            set loads [lmap term [$net getITerms] {
+                expr {[$term isInputSignal] ? [get_pins [[$term getInst] getName]/[[$term getMTerm] getName]] : [continue]}
+            }]
             set index 0
             while {[$block findInst ${buffer}_delay_$index] ne "NULL"} {
                 incr index
             }
-            set inserted [insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $buffer/A] \
+            set inserted [insert_buffer -buffer_cell [[$driver getMaster] getName] -load_pins $loads \
                 -buffer_name ${buffer}_delay_$index -net_name ${buffer}_delayed_$index]
             [sta::sta_to_db_inst $inserted] setLocation {*}[[$block findInst $buffer] getLocation]
             sta::worst_slack_cmd max
+            set arrival [mean_clock_arrival_at $pins $corner]
             incr count
         }
         if {$count} {
-            puts [format "eco: leaf %s delayed by %d buffers, now %.1f ps before the mean of %.1f ps" $buffer $count $early $target]
+            puts [format "eco: leaf %s delayed by %d copies, %.1f to %.1f ps against the floor of %.1f ps" $buffer $count $before $arrival $floor]
             incr delayed
             incr added $count
         }
     }
-    puts "eco: [dict size $leaves] register leaves, $delayed delayed by $added buffers"
+    puts "eco: [dict size [dict get $plan leaves]] register leaves, $delayed delayed by $added buffers"
+}
+
+# Hang each macro clock gate whose macro the routed tree clocks more than the window after the
+# level's own registers on the clock net nearby that brings it nearest their mean. Returns the nets
+# that lost or gained the gate. The resizer stops on any later change of its own in the session
+# (EST-0104), so this runs after the pass's repairs, and the next pass extracts the new wires.
+proc eco_hang_macro_clock_gates {corner window reach} {
+    set block [ord::get_db_block]
+    set own [eco_own_clock_pins]
+    sta::worst_slack_cmd max
+    set target [mean_clock_arrival_at [dict get $own registers] $corner]
+    set nets {}
+    dict for {name pin} [dict get $own gates] {
+        set gate [$block findInst $name]
+        set late [expr {[mean_clock_arrival_at [list $pin] $corner] - $target}]
+        puts [format "eco: %s clocked %.1f ps after the own registers' mean of %.1f ps at %s" [get_full_name $pin] $late $target $corner]
+        if {$late <= $window} continue
+        set before [[$gate findITerm CLK] getNet]
+        hang_on_nearby_net $gate [dict create $corner $late] $reach
+        set after [[$gate findITerm CLK] getNet]
+        if {$after ne $before} {
+            lappend nets $before $after
+        }
+    }
+    return $nets
 }
 
 # Upsize the driver of each clock net whose sinks read more slew than the limit, one size at a time.
@@ -315,6 +392,10 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     # clock buffers are routed again.
     set rewired {}
     set rerouted {}
+    if {"clock" in $checks} {
+        set corner [lindex $::loaded_corners 0]
+        set plan [eco_plan_register_leaves $corner $::eco_leaf_window $::eco_leaf_spread $::eco_leaf_excluded_gates]
+    }
     if {"clock" in $checks && [info exists ::partition_clock_report]} {
         set clock_buffers {}
         foreach inst [$block getInsts] {
@@ -337,7 +418,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
 
     global_route -start_incremental
     if {"clock" in $checks} {
-        eco_balance_register_leaves [lindex $::loaded_corners 0] $::eco_leaf_window $::eco_leaf_delay_cell $::eco_leaf_excluded_gates
+        eco_balance_register_leaves $plan [lindex $::loaded_corners 0] $::eco_leaf_tolerance
     }
 
     # Repair slew and capacitance with a margin, because the final extraction after fill reads up
@@ -354,6 +435,10 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
     }
     if {"port_hold" in $checks} {
         eco_repair_port_hold [lindex $::loaded_corners 0] $hold_margin $::eco_port_hold_delay_cell $::eco_port_hold_inputs
+    }
+
+    if {"clock" in $checks} {
+        lappend rewired {*}[eco_hang_macro_clock_gates [lindex $::loaded_corners 0] $::eco_macro_clock_window $::eco_macro_clock_reach]
     }
 
     # Legalize with the unchanged cells locked, so that only new and resized cells move
@@ -399,7 +484,7 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
             odb::dbWire_destroy $wire
         }
     }
-    puts "eco: $changed cells new, moved or resized, [llength $rewired] partition clock nets rewired, [llength $rerouted] nets routed again for the resizer, [dict size $touched] nets to route again"
+    puts "eco: $changed cells new, moved or resized, [llength $rewired] clock nets rewired, [llength $rerouted] nets routed again for the resizer, [dict size $touched] nets to route again"
     global_route -end_incremental
     return [expr {$changed + [llength $rewired] + [llength $rerouted]}]
 }
