@@ -542,6 +542,11 @@ insertion delay is about 200 ps, and the top's tree balances its own flops to
 it, so the north broadcast and the hit crossing see little skew. The SRAM
 inputs have a hold time of 50 ps, which needs hold buffers at the fast corner.
 
+Flat timing reads the partition's hit inputs about 10 ps worse than the
+partition's own timing does, because the top's longer tree costs more
+variation than the 50 ps crossing budget leaves unused. The partition's ECO
+therefore repairs setup to 20 ps, and its hold repair keeps that margin.
+
 Hold is repaired to the constraints' uncertainty alone at the clock tree and
 global route stages, with no margin of their own. The ECO on the extracted
 layout adds a margin that was measured against the final extraction: 10 ps in
@@ -571,7 +576,14 @@ the default rule. At the top,
 each partition's clock pin is driven by a buffer of its own just north of the
 pin, and on the routed estimate each partition's clock is delayed until its
 registers come level with the mean of the top's registers, which the port
-budgets count from. The top's stages time SS alone, because with both corners
+budgets count from. On the routed and extracted top, every leaf of ``core_clk``
+whose registers sit more than 40 ps before the latest of the top's own
+registers is delayed by a copy of its own buffer placed behind it, and an SRAM
+clock gate whose SRAM is clocked more than 20 ps after the own registers' mean
+is moved to an earlier clock net within 60 um. This runs twice, because the
+gate's new net delays the leaves below it, and the second pass measures the
+first one's routed result. It holds the top's own registers and SRAMs within
+the 50 ps that the skew target allows. The top's stages time SS alone, because with both corners
 in one session the timer gives ``cfg_clk`` the slow corner's latency up to its
 gate at the fast corner too. Hold at FF is therefore repaired in a session of
 its own right after the clock tree, and again on the routed layout.

@@ -102,9 +102,12 @@ set route_threads 8
 # select nets past the slew limit (0.329 ns), the first setup pass left -3.8 ps on extraction,
 # and hold at SS came out at -0.7 ps from scan_in into a partition, whose hold check at SS
 # (132.5 ps) is the largest of its inputs.
+# A second clock pass measures the first one's routed result: the gate's new net took the leaves
+# below it from 479 to 496 ps, and the own registers spread over 56.7 ps after the first pass and
+# 41.4 ps after the second (runs skew3a and skew3b).
 # Two passes follow on the closed layout. One upsizes clock drivers at TT, where the clock slew
 # limit applies. The other delays input paths at FF against the mean that flat timing uses.
-set eco_passes {{ss clock} {ff hold} {ss setup} {ff hold} {ss {setup hold design}} {tt clock_slew} {ff port_hold}}
+set eco_passes {{ss clock} {ss clock} {ff hold} {ss setup} {ff hold} {ss {setup hold design}} {tt clock_slew} {ff port_hold}}
 # The resizer times the nets that it changes by estimates, not the extraction (it reported +15.4 ps
 # where the next extraction read -3.8 ps on the quality engine), so setup is repaired with margin
 set eco_setup_margin 15
