@@ -174,3 +174,12 @@ t18_hold2_54997c7_flat_func_ss,2026-12-24,54997c7,ecmp_top,flat,-0.1,-0.1,23.7,,
 t18_hold2_54997c7_flat_func_ff,2026-12-24,54997c7,ecmp_top,flat,143.7,0.0,6.5,,,,
 t18_eco_repair_hold_freed_paths,2026-12-24,39f72d5,ecmp_top,5_2_route,,,,,,,
 t18_sram_gate_hang_est0104,2026-12-24,uncommitted,ecmp_top,5_2_route,,,,,,,
+t19_pmargin_partition_eco,2026-12-24,c6def34,ecmp_partition,6_final,22.2,0.0,10.0,,,,
+t19_skew3a_top,2026-12-24,uncommitted,ecmp_top,6_final,9.0,0.0,28.5,,,,
+t19_skew3b_top_pass,2026-12-24,c6def34,ecmp_top,5_3_eco,,,,,,,
+t19_relX_c6def34,2026-12-24,c6def34,ecmp_top,5_3_eco,,,,,,,
+t19_relY_d2d188a_partition,2026-12-24,d2d188a,ecmp_partition,signoff,22.4,0.0,10.0,0,0,2155.7,15720
+t19_relY_d2d188a_top,2026-12-24,d2d188a,ecmp_top,signoff,11.0,0.0,2.5,0,0,2523.6,18699
+t19_relY_d2d188a_flat_func_ss,2026-12-24,d2d188a,ecmp_top,flat,-3.2,-4.8,16.9,,,,
+t19_relY_d2d188a_flat_func_ff,2026-12-24,d2d188a,ecmp_top,flat,143.1,0.0,1.4,,,,
+t19_relZ_d2d188a,2026-12-24,d2d188a,ecmp_top,signoff,11.0,0.0,2.5,0,0,2523.6,18699

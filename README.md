@@ -103,46 +103,39 @@ column crowds the quality engine's routing (see the top's record).
 
 ## After release 1.1
 
-`main` holds flow changes that are not a release (record *Hold delay cells,
-hold margins by path class, and the top's skew*). Hold is repaired with the
-kit's delay cells `HB1xp67` to `HB4xp67`, which the platform bars with its
-other `xp` cells, and the top's ECO repairs hold to 10 ps between its own
-registers and to 25 ps into the partitions and at the registers that capture
-a data input, where it repaired 25 ps everywhere before. The figures below are
-from a clean-checkout `make signoff` of commit `e517123` (run relW) for the
-partition, and for the top from the ECO and final stages of commit `54997c7`,
-whose change lies inside the top's ECO, run on relW's routed top (run hold2).
-Both levels gave SIGNOFF PASS (the partition's 29 checks in relW's `make
-signoff`; the top's 29 in hold2's `signoff run --record`, which writes the
-figures rather than comparing them). `runs/signoff.csv` holds the partition's
-figures from a `--record` run on relW and the top's from hold2. No second
-build of these commits was made, and `signoff run --release` was not run.
+`main` (commit `d2d188a`) is not a release. Its clean-checkout `make signoff`
+(run relY, 9,483 s) gave SIGNOFF PASS at both levels (29 and 30 checks) and
+met every target of release 1.1 but two: flat timing fails setup at SS by
+3.2 ps, and flat hold at FF is +1.4 ps against the release target of +5 ps. A
+second build of the same commit beside it (run relZ) was equal to relY in every
+build file except the dates in SPEF and GDS and the sign-off's own generated
+mutant models; relZ's `make signoff` also ended with exit status 2.
+`signoff run --release`, `--record` and `make handoff` were not run on these
+builds, so `runs/signoff.csv` still holds the figures of relW and hold2. Record
+*Flat setup margin and the top's own skew* gives the changes and runs.
 
-| Figure | Release 1.1 (relT) | `main` (relW, hold2) |
+| Figure | Release 1.1 (relT) | `main` (relY) |
 |---|---|---|
 | Hold buffers, partition (clock tree + global route + ECO) | 596 + 12 + 146 = 754 | 272 + 9 + 88 = 369 (target 400: met) |
-| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 141 + 0 + 181 = 322 (target 600: met) |
-| Partition setup / hold at sign-off | +14.2 / +7.7 ps | +9.7 / +10.0 ps |
+| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 318 (target 600: met) |
+| Partition setup / hold at sign-off | +14.2 / +7.7 ps | +22.4 / +10.0 ps |
 | Partition cell area, power, placed cells | 2,173.2 um2, 38.36 mW, 16,107 | 2,155.7 um2, 38.34 mW, 15,720 |
-| Top setup / hold at sign-off | +16.5 / +25.0 ps | +15.7 / +8.6 ps |
-| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,504.1 um2, 165.62 mW, 18,605 |
-| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -0.1 / +6.5 ps (setup fails) |
-| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 103.9 / 103.9 ps (both missed) |
+| Top setup / hold at sign-off | +16.5 / +25.0 ps | +11.0 / +2.5 ps |
+| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,523.6 um2, 166.07 mW, 18,699 |
+| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -3.2 / +1.4 ps (both miss) |
+| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 57.6 / 47.7 ps (targets 80 / 50: met) |
 | Partition skew at SS / FF | 48.6 / 29.0 ps | 48.8 / 28.5 ps |
+| Static IR drop on VDD, partition / top | 0.277 / 1.49 % | 0.276 / 1.79 % |
 
-On `main`, `make check-flat-timing` fails: setup at SS reads -0.1 ps from
-`hit_hash_b[72]` into `u_partition2/h_hash_b[8]_reg`. The partition's hold
-repair put an `HB4xp67` (127.5 ps at SS in relW) on that input, and the
-resizer lets a hold cell take setup slack down to the repair's setup margin,
-which the flow leaves at 0; the partition's own sign-off counts that input from
-its own registers and reads +9.7 ps. A setup margin for the partition's hold
-repair was not tried. The top's skew is worse than in release 1.1 because the
-clock pin of the quality engine's SRAM `u_quality_engine.u_load.u_state.u_macro`
-came out 34 ps after the latest register in this build's routed tree; an
-attempt on the leaves (branch `attempt/leaf-floor`) brought the top's own
-registers within 38.8 ps after its first ECO pass, which leaves that SRAM pin
-as the cause (record *Hold delay cells, hold margins by path class, and the
-top's skew*).
+The top's power, 166.07 mW, is 0.15 mW below release 1.0.1's, so its goal
+holds with little room: the 106 buffer copies that level the top's leaves
+are clock cells.
+
+The flat setup miss is a new path: `core_reset_n_reg/QN` into
+`u_partition3/u_result_fifo.stored[1]_reg/D`. The hit inputs that failed
+before now read +14 ps or better, because the partition's ECO repairs setup
+to 20 ps. The reset path and the thin flat hold were not read further in this
+build.
 
 ## Status
 
@@ -181,27 +174,19 @@ wire end on a worker edge*.
 
 Open:
 
-- release 1.1 misses its hold-buffer targets at both levels (754 a partition
-  against 400, 2,199 at the top against 600). `main` meets them in its builds
-  (369 and 322, see *After release 1.1*) with the kit's delay cells and the
-  top's hold margins by path class, but is not a release: it fails flat setup
-  at SS by 0.1 ps, no second build of it was made, and its top figures come
-  from a restart of the ECO on relW's routed top;
-- the top's clock skew misses its targets in release 1.1 (86.5 ps at SS over
-  all 11,549 register and macro clock pins against 80 ps, and over the top's
-  own against 50 ps) and on `main` (103.9 ps for both). Two attempts were made
-  after release 1.1: delaying the early leaves against a floor below the
-  latest register by copies of their own buffers (branch
-  `attempt/leaf-floor`, the top's own registers within 38.8 ps after its first
-  ECO pass, stopped before its final stage), and hanging the quality engine's
-  late SRAM clock gate on an earlier net on the routed layout, which stopped on
-  EST-0104. The late SRAM clock pin is the remaining cause; a reconnection in
-  an ECO pass of its own was not tried;
-- flat timing on `main` fails setup at SS by 0.1 ps, behind a partition
-  input's hold delay cell (see *After release 1.1*); release 1.1 passes it;
+- release 1.1 misses its hold-buffer and top skew targets (754 hold buffers a
+  partition against 400, 2,199 at the top against 600; top skew 86.5 ps over
+  every clock pin and over the top's own, against 80 and 50 ps). `main` meets
+  all of them in run relY (see *After release 1.1*), but is not a release;
+- flat timing on `main` fails setup at SS by 3.2 ps (`core_reset_n_reg/QN`
+  into `u_partition3`), and flat hold at FF is +1.4 ps against the release
+  target of +5 ps; both stand in `signoff/pending` as project rows. Release
+  1.1 passes flat timing with +8.8 / +7.7 ps;
 - `make signoff` of release 1.1 ends with exit status 2 because of its missed
-  hold-buffer and skew targets, with both sign-off runs passing; on `main` it
-  would end with exit status 2 because of the top's skew and flat setup;
+  hold-buffer and skew targets, and on `main` because of flat setup, with both
+  sign-off runs passing in each;
+- the top's hold at sign-off on `main` is +2.5 ps at FF, against +8.6 ps in
+  hold2, and was not read further;
 - the partition's IR drop is 0.277 % on VDD, now worst at the sized-up tree
   driver `clkbuf_2_1_0_core_clk_regs`. No check holds every rail to its via
   stacks, and the sign-off's design rule check of the new stacks ran on a
