@@ -56,16 +56,16 @@ within 41.4 ps, both SRAMs inside that range.
 Results
 -------
 
-========================================== ============ =============
-Figure                                     hold2        relY
-========================================== ============ =============
-Top skew at SS, every pin / own            103.9 / 103.9 57.6 / 47.7 ps
-Hold buffers, partition / top              369 / 322    369 / 318
-Flat setup at SS / hold at FF              -0.1 / +6.5  -3.2 / +1.4 ps
-Top setup / hold at sign-off               +15.7 / +8.6 +11.0 / +2.5 ps
-Top power / cell area                      165.62 mW /  166.07 mW /
-                                           2,504.1 um2  2,523.6 um2
-========================================== ============ =============
+======================================== ================ ================
+Figure                                   hold2            relY
+======================================== ================ ================
+Top skew at SS, every pin / own (ps)     103.9 / 103.9    57.6 / 47.7
+Hold buffers, partition / top            369 / 322        369 / 318
+Flat setup at SS / hold at FF (ps)       -0.1 / +6.5      -3.2 / +1.4
+Top setup / hold at sign-off (ps)        +15.7 / +8.6     +11.0 / +2.5
+Top power (mW)                           165.62           166.07
+Top cell area (um2)                      2,504.1          2,523.6
+======================================== ================ ================
 
 relY: SIGNOFF PASS at both levels (29 and 30 checks), and every project check
 passed except::
