@@ -32,8 +32,8 @@ setup repair to 20 ps does act. In pmargin it resized six cells::
    final |       0 |       6 |        0 |      0 |     0 |    +0.0% |   22.988 |   -33137.6 |        0.0 |      0 | u_result_fifo.stored\[3\]_reg/D
 
 and the partition's worst setup at SS went from +10.2 to +22.2 ps, with 369
-hold buffers as before. In relY the hit inputs read +14 ps or better in flat
-timing.
+hold buffers as before. In relY's flat report the worst hit input,
+``hit_hash_b[69]``, reads +10.1 ps at SS.
 
 The top's own skew
 ------------------

@@ -132,10 +132,11 @@ holds with little room: the 106 buffer copies that level the top's leaves
 are clock cells.
 
 The flat setup miss is a new path: `core_reset_n_reg/QN` into
-`u_partition3/u_result_fifo.stored[1]_reg/D`. The hit inputs that failed
-before now read +14 ps or better, because the partition's ECO repairs setup
-to 20 ps. The reset path and the thin flat hold were not read further in this
-build.
+`u_partition3/u_result_fifo.stored[1]_reg/D`. The worst hit input in relY's
+flat report, `hit_hash_b[69]`, reads +10.1 ps, where `hit_hash_b[72]` read
+-0.1 ps in hold2, because the partition's ECO now repairs setup to 20 ps. The
+reset path and the thin flat hold were not read further in this build. The
+routed pictures in `doc/images` are drawn from relY's final databases.
 
 ## Status
 
@@ -180,8 +181,9 @@ Open:
   all of them in run relY (see *After release 1.1*), but is not a release;
 - flat timing on `main` fails setup at SS by 3.2 ps (`core_reset_n_reg/QN`
   into `u_partition3`), and flat hold at FF is +1.4 ps against the release
-  target of +5 ps; both stand in `signoff/pending` as project rows. Release
-  1.1 passes flat timing with +8.8 / +7.7 ps;
+  target of +5 ps. The setup miss stands in `signoff/pending` as a project
+  row; the hold figure passes the check, which holds 0 ps, so it is listed
+  here only. Release 1.1 passes flat timing with +8.8 / +7.7 ps;
 - `make signoff` of release 1.1 ends with exit status 2 because of its missed
   hold-buffer and skew targets, and on `main` because of flat setup, with both
   sign-off runs passing in each;
