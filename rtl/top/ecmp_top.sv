@@ -157,6 +157,8 @@ module ecmp_top (
   table_distributor u_table_distributor (
     .core_clk           (core_clk),
     .core_reset_n       (core_reset_n),
+    .core_reset_n_next  (core_rst_n),
+    .cfg_reset_n        (cfg_rst_n),
     .command_busy       (command_busy),
     .command_select     (command_select),
     .command_address    (command_address),

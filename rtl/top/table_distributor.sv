@@ -3,6 +3,8 @@
 module table_distributor (
   input  logic        core_clk,
   input  logic        core_reset_n,
+  input  logic        core_reset_n_next,
+  input  logic        cfg_reset_n,
 
   input  logic        command_busy,
   input  logic [1:0]  command_select,
@@ -19,6 +21,8 @@ module table_distributor (
 );
 
   logic       pending;
+  logic       held;
+  logic       resets_together;
   logic [3:0] done_seen;
   logic [3:0] done_next;
   logic       issue;
@@ -27,13 +31,12 @@ module table_distributor (
   // The cfg side clears its busy flag when it sees the acknowledge, and the
   // acknowledge is withdrawn only once that flag reads 0, so a command is
   // never issued twice and a flag is never cleared by an earlier command.
-  assign issue = command_busy && !pending && !command_acknowledge;
+  // A held command is issued again after a core reset.
+  assign issue = (command_busy || held) && !pending && !command_acknowledge;
   assign done_next = done_seen | table_done;
-  assign distributor_busy = pending || command_acknowledge;
+  assign distributor_busy = held || pending || command_acknowledge;
 
   // Handshake with the cfg side
-  // A core reset returns this to idle while command_busy stays set, so the
-  // interrupted command is issued again to all four partitions.
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       pending <= 1'b0;
@@ -53,6 +56,27 @@ module table_distributor (
     end
   end
 
+  // Sample both reset inputs on one edge
+  always_ff @(posedge core_clk) begin
+    resets_together <= !core_reset_n_next && !cfg_reset_n;
+  end
+
+  // Hold the command until all four partitions have written it
+  // Only the two resets low on one edge clear this flag. Either reset alone,
+  // or one after the other, leaves the command here to be issued again,
+  // because the other reset may already have cleared the cfg side's copy.
+  always_ff @(posedge core_clk) begin
+    if (resets_together) begin
+      held <= 1'b0;
+    end else if (core_reset_n) begin
+      if (issue) begin
+        held <= 1'b1;
+      end else if (pending && &done_next) begin
+        held <= 1'b0;
+      end
+    end
+  end
+
   // Pulse the broadcast valid
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
@@ -62,11 +86,10 @@ module table_distributor (
     end
   end
 
-  // Copy the command into the broadcast registers
-  // These hold the command for the partitions after a cfg_rst_n clears the
-  // cfg side.
+  // Copy a new command into the broadcast registers
+  // These keep a held command for the partitions after either reset.
   always_ff @(posedge core_clk) begin
-    if (issue) begin
+    if (issue && !held) begin
       table_select <= command_select;
       table_address <= command_address;
       table_data <= command_data;
