@@ -20,7 +20,7 @@ RTL_ecmp_partition = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv))
 RTL_ecmp_top = $(sort $(wildcard rtl/common/*.sv rtl/partition/*.sv rtl/top/*.sv))
 ABSTRACT := build/ecmp_partition/abstract
 
-.PHONY: all kit synth floorplan place abstract views images routed-images check-floorplan ci-flow check-scan check-flat-timing check-clocks check-hold-buffers check-layout signoff handoff check-handoff FORCE
+.PHONY: all kit synth floorplan place abstract views images routed-images check-floorplan ci-flow check-final-netlists check-scan check-flat-timing check-clocks check-hold-buffers check-layout signoff handoff check-handoff FORCE
 .DELETE_ON_ERROR:
 
 all: place-ecmp_partition place-ecmp_top images
@@ -284,6 +284,7 @@ test:
 	$(MAKE) ci-signoff-ecmp_top
 	$(MAKE) ci-early
 	$(MAKE) check-netlist LEVEL=ecmp_partition
+	$(MAKE) check-netlist LEVEL=ecmp_top
 	$(MAKE) check-vt LEVEL=ecmp_partition
 	$(MAKE) check-reset
 	$(MAKE) check-candidates
@@ -298,6 +299,12 @@ check-scan: $(FINAL_NETLISTS)
 	$(PYTHON) scripts/scan_shift.py --level ecmp_partition --netlist build/ecmp_partition/6_final.v
 	$(PYTHON) scripts/scan_shift.py --level ecmp_top --netlist build/ecmp_top/6_final.v \
 	    --partition-netlist build/ecmp_partition/6_final.v
+
+check-final-netlists: $(FINAL_NETLISTS)
+	status=0; \
+	$(PYTHON) scripts/check_netlist.py build/ecmp_partition/6_final.v --macros $(MACROS_ecmp_partition) || status=1; \
+	$(PYTHON) scripts/check_netlist.py build/ecmp_top/6_final.v --macros $(MACROS_ecmp_top) || status=1; \
+	exit $$status
 
 check-flat-timing: $(FINAL_NETLISTS) $(FINAL_PARASITICS)
 	status=0; for mode in func shift; do for corner in ss ff; do \
@@ -333,5 +340,5 @@ signoff: build/ecmp_partition/6_final.gds views build/ecmp_top/6_final.gds
 	status=0; \
 	$(SIGNOFF) run signoff/ecmp_partition.toml --out build/signoff/ecmp_partition || status=1; \
 	$(SIGNOFF) run signoff/ecmp_top.toml --out build/signoff/ecmp_top || status=1; \
-	$(MAKE) -k check-scan check-flat-timing check-clocks check-hold-buffers check-layout || status=1; \
+	$(MAKE) -k check-final-netlists check-scan check-flat-timing check-clocks check-hold-buffers check-layout || status=1; \
 	exit $$status
