@@ -130,7 +130,7 @@ Plan review
        20 bytes of preamble and gap per packet, which the plan did not state.
      - minor
      - The assumption is stated, and a write takes the next idle input cycle,
-       forcing one only after 64 cycles.
+       forcing one when none of the 63 cycles after the command is free.
      - ``+test=tables`` (writes under full offered load), ``+test=workload``
 
 Second review

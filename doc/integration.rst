@@ -412,7 +412,9 @@ that clock.
        held table command, which is written again in all four partitions.
        Without a held command it rises on all four pipes 130 cycles after the
        edge that samples ``core_rst_n`` high. ``STATUS.QUALITY_READY`` sets
-       after the 256-cycle state clear.
+       after the 256-cycle state clear. An AXI4-Lite access that waits through
+       the reset is taken on the second ``cfg_clk`` edge after the edge that
+       samples ``core_rst_n`` high.
    * - ``cfg_rst_n``, sampled by ``cfg_clk``
      - the AXI4-Lite channel state and the command registers
        (``TABLE_SELECT`` to ``TABLE_CONTROL``)
@@ -424,7 +426,10 @@ that clock.
 While the core domain is in reset, ``hit_ready`` and ``result_valid`` are low,
 samples are ignored and not counted, and every AXI4-Lite ready is low. While
 ``cfg_rst_n`` is low, every AXI4-Lite ready is low. A table command that meets
-both resets together is dropped and must be issued again.
+both resets together (their low periods overlap) is dropped and must be issued
+again. One reset after the other, in either order, keeps the command as each
+reset alone does. The table distributor samples both resets on ``core_clk`` to
+tell the two cases apart.
 
 Scan
 ----

@@ -35,8 +35,9 @@ Hold each reset low for at least 2 cycles of its own clock, and keep
      - ``core_clk``, through two reset pipeline registers (one in the top,
        one in each partition)
      - partitions (pipeline, result FIFO, quality vector, flowlet table by a
-       clear), table distributor, timestamp counter, quality engine (its
-       state SRAMs by a clear), the lookup settings, the drop counters
+       clear), table distributor (except a command it holds), timestamp
+       counter, quality engine (its state SRAMs by a clear), the lookup
+       settings, the drop counters
      - ``hit_ready`` and ``result_valid`` are low, samples are ignored and not
        counted, every AXI4-Lite ready is low
    * - ``cfg_rst_n``
@@ -55,29 +56,34 @@ After ``core_rst_n`` is released:
 
 * each partition writes zero into all 2,048 flowlet entries (128 cycles, all
   four regfiles in parallel), then writes any table command that the
-  distributor holds, and only then raises ``hit_ready``;
+  distributor holds, and only then raises ``hit_ready``. Each table command
+  that reaches a partition before ``hit_ready`` rises delays the rise by at
+  most 10 cycles;
 * the quality engine writes zero into every word of both state SRAMs (256
-  cycles) and ignores samples until that is done; all bands start at 0;
+  cycles), ignores samples until that is done, and takes samples from the
+  257th edge after the edge that samples ``core_rst_n`` high; all bands start
+  at 0;
 * the settings hold their reset values (see Registers).
 
-A table command that ``core_rst_n`` interrupts is not lost, because the command
-register and its busy flag are in the ``cfg_clk`` domain. The distributor issues
-it again to all four partitions after the reset, before any ``hit_ready``
+A table command that either reset interrupts is not lost. The distributor
+keeps its own copy in ``core_clk`` flops until all four partitions have written
+it, and only both resets together clear that copy. After ``core_rst_n`` it
+issues the command again to all four partitions, before any ``hit_ready``
 rises. Table writes are idempotent, so a partition that already had the command
-is left as it was.
-
-A table command that ``cfg_rst_n`` interrupts is not lost either. The
-distributor keeps its own copy in ``core_clk`` flops, which ``cfg_rst_n`` does
-not reset, and completes it in all four partitions. ``TABLE_CONTROL.BUSY`` reads
-1 until that copy is complete, and a new command cannot start before then.
+is left as it was. After ``cfg_rst_n`` it completes the command in all four
+partitions. ``TABLE_CONTROL.BUSY`` reads 1 until that copy is complete, and a
+new command cannot start before then. One reset after the other, in either
+order, keeps the command as each reset alone does.
 
 A settings write that the AXI4-Lite slave accepted before ``core_rst_n`` went
 low is held, applied once the core domain leaves reset (after the reset values
 are loaded), and answered only then. The readies fall on the first ``cfg_clk``
 edge that samples ``core_rst_n`` low, and a transfer on that edge is still
-taken. A settings write is answered only on a ``cfg_clk`` edge where
-``core_rst_n`` and the top's registered core reset are both high, so a reset
-that is already asserted never undoes an answered write.
+taken. An access that waits through a core reset is taken on the second
+``cfg_clk`` edge after the edge that samples ``core_rst_n`` high. A settings
+write is answered only on a ``cfg_clk`` edge where ``core_rst_n`` and the top's
+registered core reset are both high, so a reset that is already asserted never
+undoes an answered write.
 
 The command registers read 0 after ``cfg_rst_n`` even while ``BUSY`` reads 1.
 A settings write that is outstanding when ``cfg_rst_n`` falls gets no response
@@ -266,8 +272,11 @@ Partition ports
 
 ``ecmp_partition`` has one pipe of the ``hit_`` and ``result_`` ports above,
 with the same names and single-pipe widths, on its south edge, and these on its
-north edge. Every north input is registered in the partition, and every north
-output of the top that feeds it comes from a flop.
+north edge. Every north input but ``core_rst_n`` is registered in the
+partition, and every north output of the top that feeds it comes from a flop.
+``core_rst_n`` also clears the ``hit_ready`` register and the result FIFO
+directly, so that both fall on the edge that loads the partition's reset
+register.
 
 .. list-table::
    :header-rows: 1
@@ -308,7 +317,8 @@ output of the top that feeds it comes from a flop.
    * - ``quality_valid``, ``quality_port``, ``quality_band``
      - in
      - 1, 8, 3
-     - one band update for one egress port
+     - one band update for one egress port. An update sampled on edge *q* is
+       used by every hit taken from edge *q-4* on, and by no earlier hit.
    * - ``time_now``
      - in
      - 13
@@ -375,9 +385,10 @@ With ``count = count_minus_one + 1`` and ``slot = (hash_a[15:0] * count) >> 16``
 
 A dynamic group must have ``base`` a multiple of 4 and ``count`` a multiple of
 4; other settings give an unspecified member of the table, never an X. Its row
-is the four members from ``base + 4 * (slot >> 2)``. The candidates are the
-members of that row at offsets ``r``, ``r+1``, ... ``r+CANDIDATES-1`` (mod 4),
-where ``r = hash_b[12:11]``, in that rotated order. ``CANDIDATES`` is 4.
+is the four members from ``(base + 4 * (slot >> 2)) mod 2048``. The candidates
+are the members of that row at offsets ``r``, ``r+1``, ...
+``r+CANDIDATES-1`` (mod 4), where ``r = hash_b[12:11]``, in that rotated order.
+``CANDIDATES`` is 4.
 
 Each member is 32 bits: ``next_hop`` in bits 15:0, ``port`` in bits 23:16,
 bits 31:24 unused. The result carries the chosen member's ``next_hop`` and
@@ -395,7 +406,7 @@ the partition writes it back with ``timestamp = now``. Any other entry moves
 to the best candidate: the candidate with the lowest band, ties going to the
 earliest in the rotated order. The partition writes ``valid = 1``,
 ``timestamp = now`` and the new ``offset``. The result is member
-``base + 4 * (slot >> 2) + offset``.
+``(base + 4 * (slot >> 2) + offset) mod 2048``.
 
 Each decision is seen by the next packet that reads the same entry, even one
 cycle behind. The entries are shared by all groups, so two flows whose
@@ -431,7 +442,8 @@ accepted sample:
 rounding toward minus infinity (an arithmetic shift right by 3), and the
 result kept in 24 bits.
 
-A new threshold value is used from the next accepted sample of that source.
+A new threshold value is used by every sample of that source accepted from the
+cycle before the write is taken, and by no earlier one.
 Bands already held are not recomputed when a threshold is written.
 
 The source's band is the number of its seven thresholds (``LOAD_THRESHOLD1`` to
@@ -489,9 +501,10 @@ one before every partition has pulsed ``table_done``. A command sent again
 after ``core_rst_n`` reaches each partition before its 128-cycle flowlet clear
 ends, and a ``table_valid`` in the partition's last reset cycle is kept. The distributor sends it to all four partitions with a
 one-cycle ``table_valid``. A partition writes the command in the next cycle in
-which it takes no hit. If no such cycle comes within 64 cycles, it holds
-``hit_ready`` low for one cycle. It then pulses ``table_done``. When all four
-partitions are done, ``BUSY`` returns to 0.
+which it takes no hit. If it takes a hit in each of the 63 cycles after
+``table_valid``, it holds ``hit_ready`` low in the 65th, even when the 64th
+takes none. It then pulses ``table_done``. When all four partitions are done,
+``BUSY`` returns to 0.
 
 Registers
 ---------
@@ -657,7 +670,7 @@ Where requests meet
    * - A table command and ``cfg_rst_n``
      - The command completes in all four replicas. ``BUSY`` reads 1 until it
        has, and ``GO`` is refused until then.
-   * - A table command and both resets together
+   * - A table command and both resets together (their low periods overlap)
      - Both copies of the command are cleared, so the command is dropped and
        ``BUSY`` reads 0 after the resets. Software issues it again. A
        partition may or may not have written it.

@@ -185,6 +185,9 @@ Both resets are synchronous and active low, and either can be asserted alone.
   are reset. Lookups, samples, the settings and the time go on unchanged, and a
   table command that the distributor holds completes.
 
+One reset after the other keeps a table command in either order. Only both
+resets together drop it.
+
 Neither reset touches the divider, so ``cfg_clk`` runs through both.
 
 Two modes are timed. In ``func`` the clocks run at full rate, and in ``shift``
@@ -656,9 +659,9 @@ and inter-packet gap, so it arrives in ``(L + 20) / 200`` cycles. At the
 smallest line-rate size of 200 bytes that is 1.1 cycles, so hits arrive in at
 most 200 / 220 = 91% of cycles. The other 9% are free cycles.
 
-A table command takes the next cycle without a hit and forces one only after
-64 cycles without any. The sweep takes idle regfile ports and forces a cycle
-only after 64 cycles without progress. At line rate a free cycle comes every
+A table command takes the next cycle without a hit and forces one when none of
+the 63 cycles after the command is free. The sweep takes idle regfile ports and
+forces a cycle only after 64 cycles without progress. At line rate a free cycle comes every
 eleven cycles on average, so neither forces a cycle. With every pipe saturated
 by dynamic hits alone, the sweep costs one cycle in 65, which is
 64 / 65 = 0.985 results a cycle. A table command costs at most one cycle in
