@@ -39,7 +39,7 @@
       "+test=flowlet",
       "+test=tables",
       "+test=core_reset",
-      "+test=cfg_reset",
+      "+test=cfg_reset,reset_order",
       "+test=power_up",
       "+test=ties",
       "+test=quality",
