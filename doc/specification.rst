@@ -695,9 +695,12 @@ pipe and cycle over whole cycles from the first measured result to the last.
    * - ``+test=core_reset``
      - ``core_rst_n`` alone in mid-traffic and in mid-command, with a lookup in
        all four pipes and an access in the first cycle after the reset.
-   * - ``+test=cfg_reset``
+   * - ``+test=cfg_reset,reset_order``
      - ``cfg_rst_n`` alone in mid-traffic and in mid-command, with no flowlet
-       moved and an AXI4-Lite access in the first cycle after the reset.
+       moved and an AXI4-Lite access in the first cycle after the reset. Then
+       a member command that partition 3 holds for its forced slot, met by
+       ``cfg_rst_n`` and ``core_rst_n`` one after the other in both orders,
+       with ``BUSY`` and the new row on all four pipes checked.
    * - ``+test=power_up``
      - Both resets together, then each alone, from all-ones SRAM contents.
    * - ``+test=ties``
