@@ -11,20 +11,6 @@ source scripts/load_level.tcl
 load_final_level flat_timing ecmp_top $corner constraints/ecmp_top/$mode.sdc $partition_netlist
 puts "flat_timing: [llength [get_cells -hierarchical *]] instances, parasitics of the top and [llength [get_cells u_partition?]] partitions"
 
-# Derate the partitions' regfiles as the partition's own constraints do
-# The top's constraints name only the top's SRAM, so the regfiles inside the partitions would
-# otherwise keep the cells' 5 %, although they too have a typical view only.
-set regfiles [get_cells -quiet -hierarchical -filter "ref_name==fakeregfile_128x64" *]
-if {[llength $regfiles] != 16} {
-    puts "flat_timing: FAIL [llength $regfiles] regfile instances in the partitions, not 16"
-    exit 1
-}
-set regfile_cells [get_lib_cells */fakeregfile_128x64]
-set_timing_derate -early 0.90 -cell_delay $regfile_cells
-set_timing_derate -late 1.10 -cell_delay $regfile_cells
-set_timing_derate -late 1.10 -cell_check $regfile_cells
-puts "flat_timing: [llength $regfiles] regfiles derated by 10 % on cell delay and late cell checks"
-
 # A generated clock starts at its root with its master's delay up to there, at both edges.
 # Stop where an edge starts without it, because its registers would then be timed too early.
 foreach clock [all_clocks] {
@@ -56,6 +42,21 @@ foreach clock [all_clocks] {
         puts "flat_timing: $name source latency at [get_full_name $root], early: [join $latencies {, }]"
     }
 }
+
+# Derate the partitions' regfiles as the partition's own constraints do
+# The top's constraints name only the top's SRAM, so the regfiles inside the partitions would
+# otherwise keep the cells' 5 %, although they too have a typical view only. This comes after
+# the source latency check, whose path walk finds no arrivals once a derate has reset the timing.
+set regfiles [get_cells -quiet -hierarchical -filter "ref_name==fakeregfile_128x64" *]
+if {[llength $regfiles] != 16} {
+    puts "flat_timing: FAIL [llength $regfiles] regfile instances in the partitions, not 16"
+    exit 1
+}
+set regfile_cells [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 0.90 -cell_delay $regfile_cells
+set_timing_derate -late 1.10 -cell_delay $regfile_cells
+set_timing_derate -late 1.10 -cell_check $regfile_cells
+puts "flat_timing: [llength $regfiles] regfiles derated by 10 % on cell delay and late cell checks"
 
 # Figures
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
