@@ -47,14 +47,32 @@ proc eco_plan_register_leaves {corner window spread excluded_gates} {
         dict set leaves [[$driver getInst] getName] $pins
     }
 
+    # Leave out a leaf that hangs below another leaf, because it moves with that leaf. Measured
+    # before its parent was delayed, the port registers' clock delay buffers under leaf_105 were
+    # delayed once more on their own, came out 35 ps past the latest own register and raised the
+    # second clock pass's floor (run relAA).
+    set nested {}
+    foreach buffer [dict keys $leaves] {
+        foreach term [[$block findInst $buffer] getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+            set parent [[$term getNet] getFirstOutput]
+            if {$parent ne "NULL" && [dict exists $leaves [[$parent getInst] getName]]} {
+                lappend nested $buffer
+            }
+        }
+    }
+    foreach buffer $nested {
+        dict unset leaves $buffer
+    }
+
     sta::worst_slack_cmd max
     set registers [dict get [eco_own_clock_pins] registers]
     set latest [tcl::mathfunc::max {*}[lmap pin $registers {mean_clock_arrival_at [list $pin] $corner}]]
     set target [mean_clock_arrival_at [concat {*}[dict values $leaves]] $corner]
     set floor [expr {max($target - $window, $latest - $spread)}]
     set arrivals [dict map {buffer pins} $leaves {mean_clock_arrival_at $pins $corner}]
-    puts [format "eco: %d register leaves, mean %.1f ps, latest own register %.1f ps, floor %.1f ps at %s" \
-        [dict size $leaves] $target $latest $floor $corner]
+    puts [format "eco: %d register leaves (%d below another left out), mean %.1f ps, latest own register %.1f ps, floor %.1f ps at %s" \
+        [dict size $leaves] [llength $nested] $target $latest $floor $corner]
     return [dict create leaves $leaves arrivals $arrivals latest $latest floor $floor]
 }
 
