@@ -183,3 +183,12 @@ t19_relY_d2d188a_top,2026-12-24,d2d188a,ecmp_top,signoff,11.0,0.0,2.5,0,0,2523.6
 t19_relY_d2d188a_flat_func_ss,2026-12-24,d2d188a,ecmp_top,flat,-3.2,-4.8,16.9,,,,
 t19_relY_d2d188a_flat_func_ff,2026-12-24,d2d188a,ecmp_top,flat,143.1,0.0,1.4,,,,
 t19_relZ_d2d188a,2026-12-24,d2d188a,ecmp_top,signoff,11.0,0.0,2.5,0,0,2523.6,18699
+t20_relAA_2786ff0_partition,2026-12-25,2786ff0,ecmp_partition,signoff,22.4,0.0,10.0,0,0,2155.7,15720
+t20_relAA_2786ff0_top,2026-12-25,2786ff0,ecmp_top,signoff,14.7,0.0,10.4,0,0,2538.5,18954
+t20_relAA_2786ff0_flat_func_ss,2026-12-25,2786ff0,ecmp_top,flat,-1.9,-2.3,21.1,,,,
+t20_relAA_2786ff0_flat_func_ff,2026-12-25,2786ff0,ecmp_top,flat,147.6,0.0,-13.6,,,,
+t20_relAB_2786ff0_top,2026-12-25,2786ff0,ecmp_top,signoff,14.7,0.0,10.4,0,0,2538.5,18954
+t20_relAC_88d9af9_partition,2026-12-25,88d9af9,ecmp_partition,signoff,22.4,0.0,10.0,0,0,2155.7,15720
+t20_relAC_88d9af9_top,2026-12-25,88d9af9,ecmp_top,signoff,16.2,0.0,10.1,0,0,2520.2,18833
+t20_relAC_88d9af9_flat_func_ss,2026-12-25,88d9af9,ecmp_top,flat,-1.8,-2.2,19.4,,,,
+t20_relAC_88d9af9_flat_func_ff,2026-12-25,88d9af9,ecmp_top,flat,146.1,0.0,-1.3,,,,

@@ -34,9 +34,8 @@ Figures are from the release build of 1.1 (run relT, flow of commit
 `a455c9b`) unless the last column names another run. The second build relU gave
 byte-equal layouts and the same figures. Both levels are on the RTL of commit
 `d8b9693`. The layout pictures in `doc/images` are drawn with `flow/image.py`:
-the placed ones from relT's placed databases, the routed ones from the latest
-routed databases of `main` (the partition of relW, the top of hold2, see
-*After release 1.1*).
+the placed ones from relT's placed databases, the routed ones from the final
+databases of `main` in run relAC (see *After release 1.1*).
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
@@ -47,8 +46,8 @@ routed databases of `main` (the partition of relW, the top of hold2, see
 | `core_clk` setup, top | 1.0 GHz at SS | +16.5 ps | top sign-off |
 | Hold, top | at FF, 8 ps uncertainty | +25.0 ps | top sign-off |
 | Flat timing, top with four partitions | setup at SS, hold at FF, both modes | func: setup +8.8 ps at SS, hold +27.9 ps at SS and +7.7 ps at FF; shift: hold +27.9 ps at SS and +7.7 ps at FF | `make check-flat-timing` |
-| Withdrawn `fakeram_256x128` | in no netlist | absent from the synthesized and final netlists of both levels and from the library lists | `make check-netlist` commands, record *Release 1.0* |
-| Macros | 10 per partition, 42 in all | 6 `fakeram_256x64` and 4 `fakeregfile_128x64` per partition, 2 `fakeram_256x64` at the top | `make check-netlist` |
+| Withdrawn `fakeram_256x128` | in no netlist | absent from the synthesized netlists of both levels and the library lists (`make check-netlist`, CI) and from both final netlists (`make check-final-netlists`, `make signoff`) | `make check-netlist`, `make check-final-netlists` |
+| Macros | 10 per partition, 42 in all | 6 `fakeram_256x64` and 4 `fakeregfile_128x64` per partition, 2 `fakeram_256x64` and 4 partitions at the top, in the synthesized and final netlists | `make check-netlist`, `make check-final-netlists` |
 | SLVT share | at most 32 % of cells at each level | 0.1 % (partition), 1.2 % (top), routed | `make check-layout` |
 | Partition outline | about 1:1.1, 54 % starting utilization, at most 13,800 um2 | 111.24 x 123.12 um die (1:1.11), 13,696 um2, 54 % | *Partition outline at 1:1.1 with the regfiles as a column pair* |
 | Top outline | about 3.5:1, channels at most 12 um, at most 79,000 um2 | 529.20 x 149.04 um die (3.55:1), 78,872 um2, 9.72 um channels | *Top outline from the die area goal, with fences by data flow* |
@@ -103,40 +102,41 @@ column crowds the quality engine's routing (see the top's record).
 
 ## After release 1.1
 
-`main` (commit `d2d188a`) is not a release. Its clean-checkout `make signoff`
-(run relY, 9,483 s) gave SIGNOFF PASS at both levels (29 and 30 checks) and
-met every target of release 1.1 but two: flat timing fails setup at SS by
-3.2 ps, and flat hold at FF is +1.4 ps against the release target of +5 ps. A
-second build of the same commit beside it (run relZ) was equal to relY in every
-build file except the dates in SPEF and GDS and the sign-off's own generated
-mutant models; relZ's `make signoff` also ended with exit status 2.
-`signoff run --release`, `--record` and `make handoff` were not run on these
-builds, so `runs/signoff.csv` still holds the figures of relW and hold2. Record
-*Flat setup margin and the top's own skew* gives the changes and runs.
+`main` is not a release. Its RTL differs from release 1.1 in the table
+distributor, which keeps a table command through `cfg_rst_n` and `core_rst_n`
+one after the other (record *Table commands over both resets, and nested clock
+leaves at the top*). The top was laid out again for it. Run relAC, `make
+signoff` of commit `88d9af9` in a copy of the clean build relAA of `2786ff0`
+(only the stages whose inputs changed ran again), gave SIGNOFF PASS at both
+levels (29 and 30 checks) and met every target of release 1.1 but flat timing:
+setup at SS misses by 1.8 ps and hold at FF by 1.3 ps, with the partitions'
+regfiles now derated by 10 % in the flat run. Both misses stand in
+`signoff/pending`, so `make signoff` ends with exit status 2. Commits after
+`88d9af9` change the bench, documents and records only.
+`signoff run --release` and `make handoff` were not run on relAC.
 
-| Figure | Release 1.1 (relT) | `main` (relY) |
+| Figure | Release 1.1 (relT) | `main` (relAC) |
 |---|---|---|
 | Hold buffers, partition (clock tree + global route + ECO) | 596 + 12 + 146 = 754 | 272 + 9 + 88 = 369 (target 400: met) |
-| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 318 (target 600: met) |
+| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 92 + 7 + 132 = 231 (target 600: met) |
 | Partition setup / hold at sign-off | +14.2 / +7.7 ps | +22.4 / +10.0 ps |
 | Partition cell area, power, placed cells | 2,173.2 um2, 38.36 mW, 16,107 | 2,155.7 um2, 38.34 mW, 15,720 |
-| Top setup / hold at sign-off | +16.5 / +25.0 ps | +11.0 / +2.5 ps |
-| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,523.6 um2, 166.07 mW, 18,699 |
-| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -3.2 / +1.4 ps (both miss) |
-| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 57.6 / 47.7 ps (targets 80 / 50: met) |
+| Top setup / hold at sign-off | +16.5 / +25.0 ps | +16.2 / +10.1 ps |
+| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,520.2 um2, 165.94 mW, 18,833 |
+| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -1.8 / -1.3 ps (both miss) |
+| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 62.7 / 40.8 ps (targets 80 / 50: met) |
 | Partition skew at SS / FF | 48.6 / 29.0 ps | 48.8 / 28.5 ps |
 | Static IR drop on VDD, partition / top | 0.277 / 1.49 % | 0.276 / 1.79 % |
 
-The top's power, 166.07 mW, is 0.15 mW below release 1.0.1's, so its goal
-holds with little room: the 106 buffer copies that level the top's leaves
-are clock cells.
-
-The flat setup miss is a new path: `core_reset_n_reg/QN` into
-`u_partition3/u_result_fifo.stored[1]_reg/D`. The worst hit input in relY's
-flat report, `hit_hash_b[69]`, reads +10.1 ps, where `hit_hash_b[72]` read
--0.1 ps in hold2, because the partition's ECO now repairs setup to 20 ps. The
-reset path and the thin flat hold were not read further in this build. The
-routed pictures in `doc/images` are drawn from relY's final databases.
+The flat setup miss is the reset path `core_reset_n_reg/QN` into
+`u_partition3/u_result_fifo.stored[1]_reg/D`, which the partition clears
+directly from its `core_rst_n` pin. The flat hold miss is `depth_sample_valid`
+into `u_quality_engine.u_depth.dropping_reg/D`: the top's ECO repairs hold at
+registers that capture a data input to 25 ps against its own port budget
+reference, while flat timing counts the budgets from the mean of every
+register of the flat netlist, 270.6 ps at FF against 338.5 ps at this
+register. The routed pictures in `doc/images` are drawn from relAC's final
+databases.
 
 ## Status
 
@@ -178,17 +178,23 @@ Open:
 - release 1.1 misses its hold-buffer and top skew targets (754 hold buffers a
   partition against 400, 2,199 at the top against 600; top skew 86.5 ps over
   every clock pin and over the top's own, against 80 and 50 ps). `main` meets
-  all of them in run relY (see *After release 1.1*), but is not a release;
-- flat timing on `main` fails setup at SS by 3.2 ps (`core_reset_n_reg/QN`
-  into `u_partition3`), and flat hold at FF is +1.4 ps against the release
-  target of +5 ps. The setup miss stands in `signoff/pending` as a project
-  row; the hold figure passes the check, which holds 0 ps, so it is listed
-  here only. Release 1.1 passes flat timing with +8.8 / +7.7 ps;
+  all of them in run relAC (see *After release 1.1*), but is not a release;
+- flat timing on `main` fails setup at SS by 1.8 ps (`core_reset_n_reg/QN`
+  into `u_partition3`) and hold at FF by 1.3 ps (`depth_sample_valid` into
+  the quality engine), both against the release target of +5 ps. Both stand
+  in `signoff/pending` as project rows. No ECO on the routed top was made for
+  them. Release 1.1 passes flat timing with +8.8 / +7.7 ps, without the
+  regfiles' derate that the flat run now applies;
 - `make signoff` of release 1.1 ends with exit status 2 because of its missed
-  hold-buffer and skew targets, and on `main` because of flat setup, with both
-  sign-off runs passing in each;
-- the top's hold at sign-off on `main` is +2.5 ps at FF, against +8.6 ps in
-  hold2, and was not read further;
+  hold-buffer and skew targets, and on `main` because of flat timing, with
+  both sign-off runs passing in each;
+- release 1.1 has the table distributor that loses a command met by
+  `cfg_rst_n` and then `core_rst_n` (record *Table commands over both resets,
+  and nested clock leaves at the top*); `main` has the mend;
+- the interface rules on the AXI4-Lite access after a core reset, the delay
+  of `hit_ready` by a held command, the quality engine's first sample and the
+  band update window are not each checked by a bench assertion of their own,
+  and no bench run checks that `GO` is refused while `BUSY` reads 1;
 - the partition's IR drop is 0.277 % on VDD, now worst at the sized-up tree
   driver `clkbuf_2_1_0_core_clk_regs`. No check holds every rail to its via
   stacks, and the sign-off's design rule check of the new stacks ran on a
@@ -213,14 +219,16 @@ Open:
   decoder for each net without freeing it;
 - the integration notes' figures are from release 1.0.1 and were not made
   again for release 1.1;
-- the missed targets are held by the project's own checks, not by the
-  sign-off, so `signoff/pending` stays empty; the README and record *Release
-  1.1 builds* carry their figures and causes.
+- release 1.1's missed targets are held by the project's own checks, not by
+  the sign-off; the README and record *Release 1.1 builds* carry their figures
+  and causes.
 
-The RTL was frozen at commit `b1d43e4`. One change followed, for flat timing:
-commit `d8b9693` writes every push of the result FIFO into the free entry at
-its write pointer, so that `result_ready` no longer reaches a clock gate's
-enable. The rebank of the member table is summarized in the rebank note
+The RTL was frozen at commit `b1d43e4`. Two changes followed. Commit
+`d8b9693`, for flat timing, writes every push of the result FIFO into the free
+entry at its write pointer, so that `result_ready` no longer reaches a clock
+gate's enable. Commit `f250763` keeps a table command in the distributor until
+all four partitions have written it, so that only both resets together drop
+it. The rebank of the member table is summarized in the rebank note
 (`doc/rebank_note.rst`).
 
 `CANDIDATES` 2 and 3 are tested by `make check-candidates` (part of
@@ -261,10 +269,11 @@ missing reset.
 |---|---|---|
 | `make check-reset` | four-state simulation of `ecmp_top` through both resets, the flowlet clear and the quality state clear | a control output or `scan_out` is X or Z after reset has acted, a result carries unknown bits, or the simulator is missing or the compile fails |
 | `make check-candidates` | the partition alone at `CANDIDATES` 2 and 3 against the reference model | a result differs from the model, or no best-pick depends on the count |
-| `make check-netlist` | a netlist and the library lists under `build/kit` | any file names `fakeram_256x128`, or the macro count is not 10 in the partition or 6 in the top |
+| `make check-netlist` | the synthesized netlist of `LEVEL` and the library lists under `build/kit`; `make test` runs it at both levels | any file names `fakeram_256x128`, or the macro count is not 10 in the partition or 6 in the top |
+| `make check-final-netlists` | both final netlists, in `make signoff` | as `make check-netlist` |
 | `make check-vt` | a netlist | SLVT cells are above 32 % of the standard cells (fill, tap, decap and macros left out) |
 | `make check-scan` | a scan shift simulation (Verilator) through every chain of both final netlists | a chain does not shift its pattern out, a chain is missing, or the netlist does not compile |
-| `make check-flat-timing` | the top with four partitions (final netlists and SPEF of both levels), both modes, SS and FF | setup or hold is negative, a generated clock starts without source latency, an input is missing or the partitions are not linked |
+| `make check-flat-timing` | the top with four partitions (final netlists and SPEF of both levels), both modes, SS and FF, with the partitions' 16 regfiles derated by 10 % as in the partition's constraints | setup or hold is negative, a generated clock starts without source latency, an input is missing, the partitions are not linked or 16 regfiles are not found |
 | `make check-clocks` | insertion and skew of all registers, of the registers with every macro clock pin and of the port registers at each level, SS and FF | port registers sit more than 50 ps from the mean, or at the top the partitions' registers more than 50 ps from the top's; or the skew of the registers and macros is above 50 ps at SS or 30 ps at FF in the partition, above 80 ps at SS at the top, or above 50 ps at SS over the top's own (ceilings in `scripts/clock_report.tcl`) |
 | `make check-hold-buffers` | hold buffers (`hold<N>`, `*_port_hold_<N>` and `scan_en_delay_<N>`) in both final netlists, and by stage from the `hold_buffers` line of the stages' cell reports | more than 400 in the partition or 600 at the top, or once the flow writes the line a stage report lacks it or the final report's count differs from the netlist's |
 | `make check-layout` | utilization, aspect ratio, channels, pin sides, macro orientation and chains on both final layouts | any floorplan or scan target is missed |
