@@ -130,7 +130,8 @@ Not done
 
 Both flat misses stand as project rows in ``signoff/pending``. Which ECO
 pass sized the two hold buffers on ``depth_sample_valid`` to ``BUFx4`` SLVT was
-not traced. No ECO on the routed top was made for either miss, and no
+not traced. ``signoff run --record`` at both levels on relAC's build wrote
+``runs/signoff.csv``. No ECO on the routed top was made for either miss, and no
 ``signoff run --release`` or ``make handoff`` was run on relAC. The new
 interface rules on the AXI4-Lite access after a core reset, the delay of
 ``hit_ready`` by a held command, the quality engine's first sample and the band
