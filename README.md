@@ -112,7 +112,8 @@ levels (29 and 30 checks) and met every target of release 1.1 but flat timing:
 setup at SS misses by 1.8 ps and hold at FF by 1.3 ps, with the partitions'
 regfiles now derated by 10 % in the flat run. Both misses stand in
 `signoff/pending`, so `make signoff` ends with exit status 2. Commits after
-`88d9af9` change the bench, documents and records only.
+`88d9af9` change documents, records, the pending list and the top's routed
+picture only.
 `signoff run --record` at both levels on relAC's build wrote `runs/signoff.csv`
 (SIGNOFF PASS, 28 and 29 checks with the record check left out as it writes).
 `signoff run --release` and `make handoff` were not run on relAC.
