@@ -34,6 +34,7 @@
 
 source flow/lib/common.tcl
 source flow/lib/backend.tcl
+source flow/lib/eco.tcl
 source flow/$::level/setup.tcl
 set_thread_count [expr {[info exists ::env(HOLD_THREADS)] ? $::env(HOLD_THREADS) : 2}]
 
@@ -313,35 +314,22 @@ if {$mode eq "stage"} {
         puts [format "hold_causes: %s %s (%s at %s) from %s with %s: hold WNS %.1f ps" $::level $stage $checks $corners \
             $input [file tail $spef] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
         if {"port_hold" in $checks} {
-            # As eco_repair_port_hold: inputs into the top's registers against the mean with the partitions'
+            # As the ECO's port hold pass: the control inputs and the data inputs into the top's
+            # registers, each against its target
             set corner [lindex $corners 0]
-            set block [ord::get_db_block]
-            set registers {}
-            foreach inst [$block getInsts] {
-                if {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-                    lappend registers [get_pins [$inst getName]/CLK]
-                }
-            }
-            set top_mean [mean_clock_arrival_at $registers $corner]
-            set partition [block_registers [string map [list views_ss_ views_${corner}_] $::partition_clock_report]]
-            set sum [expr {$top_mean * [llength $registers]}]
-            set count [llength $registers]
-            foreach inst [$block getInsts] {
-                if {[[$inst getMaster] getName] ne "ecmp_partition"} continue
-                set arrival [mean_clock_arrival_at [get_pins [$inst getName]/core_clk] $corner]
-                set sum [expr {$sum + [dict get $partition count] * ($arrival + [dict get $partition insertion])}]
-                incr count [dict get $partition count]
-            }
-            set target [expr {$margin + max(0.0, $top_mean - $sum / $count)}]
-            puts [format "hold_causes: port hold target %.1f ps" $target]
+            set control_target [expr {$margin + [eco_flat_mean_offset $corner]}]
+            set data_target [eco_input_hold_target $corner $margin $eco_own_hold_margin]
+            puts [format "hold_causes: port hold targets %.1f ps (control inputs), %.1f ps (data inputs)" $control_target $data_target]
             set handle [open $out/$stage.endpoints w]
             set total 0
-            foreach path_end [find_timing_paths -from [get_ports $eco_port_hold_inputs] -path_delay min -corner $corner \
-                                  -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
-                set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
-                if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-                puts $handle [classify $path_end $corner]
-                incr total
+            foreach {inputs target} [list [get_ports $eco_port_hold_inputs] $control_target [eco_data_inputs] $data_target] {
+                foreach path_end [find_timing_paths -from $inputs -path_delay min -corner $corner \
+                                      -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+                    set inst [sta::sta_to_db_inst [[$path_end pin] instance]]
+                    if {$inst eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
+                    puts $handle [classify $path_end $corner]
+                    incr total
+                }
             }
             close $handle
         } elseif {"hold" in $checks} {

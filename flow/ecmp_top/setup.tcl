@@ -106,20 +106,24 @@ set route_threads 8
 # below it from 479 to 496 ps, and the own registers spread over 56.7 ps after the first pass and
 # 41.4 ps after the second (runs skew3a and skew3b).
 # Two passes follow on the closed layout. One upsizes clock drivers at TT, where the clock slew
-# limit applies. The other delays input paths at FF against the mean that flat timing uses.
+# limit applies. The other delays input paths at FF against the mean that flat timing uses, where
+# the SS passes took hold from them by resizing their hold buffers.
 set eco_passes {{ss clock} {ss clock} {ff hold} {ss setup} {ff hold} {ss {setup hold design}} {tt clock_slew} {ff port_hold}}
 # The resizer times the nets that it changes by estimates, not the extraction (it reported +15.4 ps
 # where the next extraction read -3.8 ps on the quality engine), so setup is repaired with margin
 set eco_setup_margin 15
-# Hold into the partitions, and the port hold pass, is repaired to 25 ps. At 12 ps, the FF pass's
-# buffers on the core_rst_n input read +12.0 ps in the resizer and -9.4 ps at sign-off once routed,
-# and flat timing reads the top's input paths into the partitions 5 to 9 ps worse than the top's
-# own sign-off does.
+# Hold into the partitions is repaired to 25 ps, and so are the control inputs of the port hold
+# pass against the mean of every register, which flat timing counts the port budgets from. At
+# 12 ps, the FF pass's buffers on the core_rst_n input read +12.0 ps in the resizer and -9.4 ps at
+# sign-off once routed, and flat timing reads the top's input paths into the partitions 5 to 9 ps
+# worse than the top's own sign-off does. The paths from the data inputs into the top's registers
+# are repaired to 25 ps against the top's own mean and to the own margin below against the mean
+# of every register (eco_input_hold_target).
 set eco_hold_margin 25
 set eco_hold_block_masters {ecmp_partition}
 # Hold captured at the top's own registers and SRAMs is repaired to 10 ps: a margin of 6 ps at FF
-# left 1.5 ps misses after extraction, and flat timing reads these paths as the top's sign-off
-# does. With 25 ps for every path, the first FF pass of release 1.1 (run relT) found 1,789
+# left 1.5 ps misses after extraction, and flat timing reads the paths between them as the top's
+# sign-off does. With 25 ps for every path, the first FF pass of release 1.1 (run relT) found 1,789
 # endpoints, 1,337 of them scan hops inside one leaf, and put in 1,854 buffers.
 set eco_own_hold_margin 10
 # The FF passes may take more than 5 % of the cells, because the global route stage repairs SS alone
@@ -141,7 +145,9 @@ set eco_macro_clock_reach 60.0
 set eco_clock_slew_limit 55.0
 set eco_clock_driver_sizes {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set eco_port_hold_delay_cell BUFx2_ASAP7_75t_R
-# The control inputs only. Delayed at their registers, the sample inputs' paths into the quality
-# engine missed setup at SS by up to 29.2 ps, and the pass times FF alone.
+# The control inputs, which reach most registers, are left out of the FF passes' hold repair and
+# delayed by the port hold pass alone. That pass delays the data inputs' paths too, each at the
+# input pin of the gate that drives the register, since the pass times FF alone and the sample
+# inputs' registers have the least setup slack at SS on their valid.
 set eco_port_hold_inputs {core_rst_n cfg_phase scan_in}
 set final_fill_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}

@@ -209,13 +209,12 @@ proc clock_sink_slew {pins} {
     return $worst
 }
 
-# Delay the paths from the given inputs into the top's own registers until their hold holds the
-# margin against the mean clock arrival of every register, the partitions' included, which flat
-# timing counts the port budgets from. The top's constraints count from its own registers alone,
-# which sit later, so flat timing read -7.6 ps at FF on core_rst_n where the top's sign-off passed.
-# A partition counts at the midpoint of its clock pin's early and late arrival plus the mean
-# insertion of its own registers.
-proc eco_repair_port_hold {corner margin delay_cell inputs} {
+# How much later the top's own registers are clocked, on average, than every register with the
+# partitions' included, whose mean flat timing counts the port budgets from (0 where they are
+# earlier). The top's constraints count from its own registers alone, so flat timing reads every
+# path from an input that much worse than the top's own sign-off does. A partition counts at the
+# midpoint of its clock pin's early and late arrival plus the mean insertion of its own registers.
+proc eco_flat_mean_offset {corner} {
     set block [ord::get_db_block]
     sta::worst_slack_cmd max
     set registers {}
@@ -236,31 +235,75 @@ proc eco_repair_port_hold {corner margin delay_cell inputs} {
         incr count [dict get $partition count]
     }
     set offset [expr {max(0.0, $top_mean - $sum / $count)}]
-    set target [expr {$margin + $offset}]
-    puts [format "eco: mean clock arrival at %s %.1f ps over the top's registers, %.1f ps with the partitions', so input hold is repaired to %.1f ps" \
-        $corner $top_mean [expr {$sum / $count}] $target]
+    puts [format "eco: mean clock arrival at %s %.1f ps over the top's registers, %.1f ps with the partitions', %.1f ps apart" \
+        $corner $top_mean [expr {$sum / $count}] $offset]
+    return $offset
+}
 
+# The hold target of the paths from a data input into the top's own registers: the given margin
+# against the top's own mean, and the own margin against the mean of every register, which sits
+# eco_flat_mean_offset earlier
+proc eco_input_hold_target {corner margin own} {
+    set offset [expr {[info exists ::partition_clock_report] ? [eco_flat_mean_offset $corner] : 0.0}]
+    return [expr {max($margin, $own + $offset)}]
+}
+
+# The inputs that carry data: every input but the clocks, the scan enable and the port hold pass's
+# control inputs (eco_port_hold_inputs)
+proc eco_data_inputs {} {
+    set excluded [concat scan_en [expr {[info exists ::eco_port_hold_inputs] ? $::eco_port_hold_inputs : {}}]]
+    set inputs {}
+    foreach port [all_inputs -no_clocks] {
+        regexp {^([^\[]+)} [get_name $port] -> bus
+        if {$bus ni $excluded} {
+            lappend inputs $port
+        }
+    }
+    return $inputs
+}
+
+# Delay the paths from the given inputs into the top's own registers until their hold holds the
+# target, one delay cell at a time. The last pass at FF does this, because the passes at SS resize
+# hold buffers on the input paths for slew and setup. Where a gate with several inputs drives the
+# register, the cell goes on the gate's input pin that the path enters by, so that the other paths
+# into the register keep their setup slack: the sample inputs' registers capture through a gate
+# whose select is the sample's valid, which has the least setup slack at SS. Behind a buffer or an
+# inverter, it goes on the register's pin, not ahead of a buffer that may feed other registers.
+proc eco_repair_port_hold {target delay_cell inputs} {
     # Take the endpoints first, because a new buffer invalidates the paths found before it
     set endpoints {}
-    foreach path [find_timing_paths -from [get_ports $inputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
-        lappend endpoints [list [$path pin] [get_property $path startpoint] [get_property $path slack]]
+    foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $target] {
+        lappend endpoints [list [$path pin] [get_property $path startpoint]]
     }
     set delayed 0
     foreach endpoint $endpoints {
-        lassign $endpoint pin start slack
+        lassign $endpoint pin start
         set inst [sta::sta_to_db_inst [$pin instance]]
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
         set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_[get_name $pin]
         set added 0
+        set path [lindex [find_timing_paths -from $start -to $pin -path_delay min] 0]
+        set slack [get_property $path slack]
         while {$slack < $target && $added < 6} {
-            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $pin \
+            set load $pin
+            set points [get_property $path points]
+            if {[llength $points] >= 3} {
+                set entry [get_property [lindex $points end-2] pin]
+                if {[get_property $entry direction] eq "input" && ![$entry is_top_level_port]
+                    && [llength [get_pins -of_objects [$entry instance] -filter "direction==input"]] > 1} {
+                    set load $entry
+                }
+            }
+            set buffer [insert_buffer -buffer_cell $delay_cell -load_pins $load \
                 -buffer_name ${label}_port_hold_$added -net_name ${label}_port_hold_$added]
-            [sta::sta_to_db_inst $buffer] setLocation {*}[$inst getLocation]
+            [sta::sta_to_db_inst $buffer] setLocation {*}[[sta::sta_to_db_inst [$load instance]] getLocation]
             incr added
             sta::worst_slack_cmd max
-            set slack [get_property [lindex [find_timing_paths -from $start -to $pin -path_delay min] 0] slack]
+            set path [lindex [find_timing_paths -from $start -to $pin -path_delay min] 0]
+            set slack [get_property $path slack]
         }
-        puts [format "eco: %s delayed by %d buffers, hold %.1f ps from %s" [get_full_name $pin] $added $slack [get_full_name $start]]
+        puts [format "eco: %s delayed by %d buffers at %s, hold %.1f ps from %s" [get_full_name $pin] $added \
+            [get_full_name $load] $slack [get_full_name $start]]
         incr delayed
     }
     puts "eco: $delayed input paths delayed"
@@ -271,13 +314,14 @@ proc eco_hold_slack {from to} {
     return [get_property [lindex [find_timing_paths -from $from -to $to -path_delay min] 0] slack]
 }
 
-# Repair hold to the level's own margin (eco_own_hold_margin, where a level sets it), and to the
-# given margin the paths captured inside a hardened block and at the registers that capture a data
-# input, which flat timing reads worse than the level's own sign-off (it counts the inputs' budgets
-# from the mean of every register, the blocks' included). For the repair alone, the hold
-# uncertainty at those clock pins is raised by the difference; the constraints' own uncertainty is
-# measured on the worst path into a block first. The scan enable and the inputs of the port hold
-# pass (eco_port_hold_inputs) are left to their own repairs, since they reach most registers.
+# Repair hold to the level's own margin (eco_own_hold_margin, where a level sets it), to the given
+# margin the paths captured inside a hardened block, and at the registers that capture a data
+# input to the given margin and to the own margin against the mean of every register, the blocks'
+# included, which flat timing counts the inputs' budgets from (eco_input_hold_target). For the
+# repair alone, the hold uncertainty at those clock pins is raised by the difference; the
+# constraints' own uncertainty is measured on the worst path into a block first. The scan enable
+# and the inputs of the port hold pass (eco_port_hold_inputs) are left to their own repairs, since
+# they reach most registers.
 proc eco_repair_hold {margin} {
     set own [expr {[info exists ::eco_own_hold_margin] ? $::eco_own_hold_margin : $margin}]
     set clock_pins {}
@@ -294,44 +338,40 @@ proc eco_repair_hold {margin} {
             }
         }
     }
-    set input_registers 0
+    set register_pins {}
     if {$margin > $own && [llength $clock_pins]} {
+        set input_target [eco_input_hold_target [lindex $::loaded_corners 0] $margin $own]
         # Take the path's ends first, because a new uncertainty frees the paths found before it
         sta::worst_slack_cmd max
-        set excluded [concat scan_en [expr {[info exists ::eco_port_hold_inputs] ? $::eco_port_hold_inputs : {}}]]
-        set inputs {}
-        foreach port [all_inputs -no_clocks] {
-            regexp {^([^\[]+)} [get_name $port] -> bus
-            if {$bus ni $excluded} {
-                lappend inputs $port
-            }
-        }
         set captured [dict create]
-        foreach path [find_timing_paths -from $inputs -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+        foreach path [find_timing_paths -from [eco_data_inputs] -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $input_target] {
             set cell [get_cells -of_objects [get_property $path endpoint]]
             if {[regexp {^(SDF|DFF)} [get_property $cell ref_name]]} {
                 dict set captured [get_full_name $cell] [get_pins [get_full_name $cell]/CLK]
             }
         }
-        set input_registers [dict size $captured]
-        lappend clock_pins {*}[dict values $captured]
+        set register_pins [dict values $captured]
         set path [lindex [find_timing_paths -to $data_pins -path_delay min -group_path_count 1] 0]
         set start [get_property $path startpoint]
         set end [get_property $path endpoint]
         set with [get_property $path slack]
-        set_clock_uncertainty -hold 0 $clock_pins
+        set_clock_uncertainty -hold 0 [concat $clock_pins $register_pins]
         set without [eco_hold_slack $start $end]
         set uncertainty [expr {$without - $with}]
         if {$uncertainty < 0 || $uncertainty > 100} {
             error [format "eco: hold uncertainty %.1f ps measured at [get_full_name $end]" $uncertainty]
         }
         set_clock_uncertainty -hold [expr {$uncertainty + $margin - $own}] $clock_pins
+        if {[llength $register_pins]} {
+            set_clock_uncertainty -hold [expr {$uncertainty + $input_target - $own}] $register_pins
+        }
         set raised [eco_hold_slack $start $end]
         if {abs($with - $raised - ($margin - $own)) > 0.5} {
             error [format "eco: the hold uncertainty at the blocks' clock pins moved the slack at [get_full_name $end] from %.1f to %.1f ps, not by %.1f ps" $with $raised [expr {$margin - $own}]]
         }
-        puts [format "eco: hold repaired to %.1f ps, %.1f ps into %d blocks and at %d registers that capture a data input, whose clock pins take %.1f ps of hold uncertainty for it (%.1f ps in the constraints)" \
-            $own $margin [expr {[llength $clock_pins] - $input_registers}] $input_registers [expr {$uncertainty + $margin - $own}] $uncertainty]
+        puts [format "eco: hold repaired to %.1f ps, %.1f ps into %d blocks (%.1f ps of hold uncertainty at their clock pins) and %.1f ps at %d registers that capture a data input (%.1f ps), against %.1f ps in the constraints" \
+            $own $margin [llength $clock_pins] [expr {$uncertainty + $margin - $own}] $input_target [llength $register_pins] \
+            [expr {$uncertainty + $input_target - $own}] $uncertainty]
     } else {
         puts [format "eco: hold repaired to %.1f ps" $own]
     }
@@ -350,7 +390,7 @@ proc eco_repair_hold {margin} {
     puts "eco: $ends hold endpoints under the margin, $into_blocks of them inside blocks"
     repair_hold $own $::eco_hold_buffer_percent
     if {$margin > $own && [llength $clock_pins]} {
-        unset_clock_uncertainty -hold $clock_pins
+        unset_clock_uncertainty -hold [concat $clock_pins $register_pins]
     }
 }
 
@@ -452,7 +492,16 @@ proc eco_repair_timing {setup_margin hold_margin {checks {setup hold}}} {
         eco_upsize_clock_drivers $::eco_clock_slew_limit $::eco_clock_driver_sizes
     }
     if {"port_hold" in $checks} {
-        eco_repair_port_hold [lindex $::loaded_corners 0] $hold_margin $::eco_port_hold_delay_cell $::eco_port_hold_inputs
+        # The control inputs to the margin against the mean of every register, and the data inputs
+        # to the target that the hold passes gave them
+        set corner [lindex $::loaded_corners 0]
+        set own [expr {[info exists ::eco_own_hold_margin] ? $::eco_own_hold_margin : $hold_margin}]
+        set offset [eco_flat_mean_offset $corner]
+        puts [format "eco: control inputs' hold repaired to %.1f ps" [expr {$hold_margin + $offset}]]
+        eco_repair_port_hold [expr {$hold_margin + $offset}] $::eco_port_hold_delay_cell [get_ports $::eco_port_hold_inputs]
+        set target [eco_input_hold_target $corner $hold_margin $own]
+        puts [format "eco: data inputs' hold repaired to %.1f ps" $target]
+        eco_repair_port_hold $target $::eco_port_hold_delay_cell [eco_data_inputs]
     }
 
     if {"clock" in $checks} {
