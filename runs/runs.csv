@@ -192,3 +192,9 @@ t20_relAC_88d9af9_partition,2026-12-25,88d9af9,ecmp_partition,signoff,22.4,0.0,1
 t20_relAC_88d9af9_top,2026-12-25,88d9af9,ecmp_top,signoff,16.2,0.0,10.1,0,0,2520.2,18833
 t20_relAC_88d9af9_flat_func_ss,2026-12-25,88d9af9,ecmp_top,flat,-1.8,-2.2,19.4,,,,
 t20_relAC_88d9af9_flat_func_ff,2026-12-25,88d9af9,ecmp_top,flat,146.1,0.0,-1.3,,,,
+t21_relAD_9187c84_partition,2026-12-25,9187c84,ecmp_partition,signoff,22.4,0.0,10.0,0,0,2155.7,15720
+t21_relAD_9187c84_top,2026-12-25,9187c84,ecmp_top,signoff,16.2,0.0,10.1,0,0,2526.5,18896
+t21_relAD_9187c84_flat_func_ss,2026-12-25,9187c84,ecmp_top,flat,-2.7,-4.0,17.6,,,,
+t21_relAD_9187c84_flat_func_ff,2026-12-25,9187c84,ecmp_top,flat,146.4,0.0,2.9,,,,
+t21_relAD_9187c84_flat_shift_ss,2026-12-25,9187c84,ecmp_top,flat,4722.1,0.0,17.6,,,,
+t21_relAD_9187c84_flat_shift_ff,2026-12-25,9187c84,ecmp_top,flat,4822.9,0.0,2.9,,,,

@@ -15,15 +15,15 @@ ecmp_partition,timed_endpoints,11324
 ecmp_partition,wire_length_um,125809
 ecmp_top,bench_latency_cycles,8
 ecmp_top,bench_results_per_cycle,1
-ecmp_top,cell_area_um2,2520.23
+ecmp_top,cell_area_um2,2526.48
 ecmp_top,core_area_um2,77411.6
 ecmp_top,die_area_um2,78872
 ecmp_top,excepted_endpoints,0
 ecmp_top,exceptions,2
 ecmp_top,hold_slack_ns,0.010102
 ecmp_top,period_ns,1
-ecmp_top,power_mw,165.937
-ecmp_top,setup_slack_ns,0.01622
+ecmp_top,power_mw,165.938
+ecmp_top,setup_slack_ns,0.01624
 ecmp_top,synth_cells,14710
 ecmp_top,timed_endpoints,12204
-ecmp_top,wire_length_um,227310
+ecmp_top,wire_length_um,227905

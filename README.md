@@ -35,7 +35,8 @@ Figures are from the release build of 1.1 (run relT, flow of commit
 byte-equal layouts and the same figures. Both levels are on the RTL of commit
 `d8b9693`. The layout pictures in `doc/images` are drawn with `flow/image.py`:
 the placed ones from relT's placed databases, the routed ones from the final
-databases of `main` in run relAC (see *After release 1.1*).
+databases of `main` in runs relAC (partition) and relAD (top), see *After
+release 1.1*.
 
 | Target | Specification | Measured | Run record |
 |---|---|---|---|
@@ -105,41 +106,43 @@ column crowds the quality engine's routing (see the top's record).
 `main` is not a release. Its RTL differs from release 1.1 in the table
 distributor, which keeps a table command through `cfg_rst_n` and `core_rst_n`
 one after the other (record *Table commands over both resets, and nested clock
-leaves at the top*). The top was laid out again for it. Run relAC, `make
-signoff` of commit `88d9af9` in a copy of the clean build relAA of `2786ff0`
-(only the stages whose inputs changed ran again), gave SIGNOFF PASS at both
-levels (29 and 30 checks) and met every target of release 1.1 but flat timing:
-setup at SS misses by 1.8 ps and hold at FF by 1.3 ps, with the partitions'
-regfiles now derated by 10 % in the flat run. Both misses stand in
-`signoff/pending`, so `make signoff` ends with exit status 2. Commits after
-`88d9af9` change documents, records, the pending list and the top's routed
-picture only.
-`signoff run --record` at both levels on relAC's build wrote `runs/signoff.csv`
-(SIGNOFF PASS, 28 and 29 checks with the record check left out as it writes).
-`signoff run --release` and `make handoff` were not run on relAC.
+leaves at the top*), and the top was laid out again for it. Its top ECO
+repairs hold from the data inputs into the top's registers to 25 ps against
+the top's own mean clock arrival and to 10 ps against the mean of every
+register, the partitions' included, which flat timing counts the port budgets
+from, and its last FF pass restores that target where the SS passes took it
+(record *Hold from the data inputs against the mean that flat timing counts
+from*).
 
-| Figure | Release 1.1 (relT) | `main` (relAC) |
+Run relAD, `make signoff` of commit `9187c84` in a copy of the build of run
+relAC (only the stages whose inputs changed ran again), gave SIGNOFF PASS at
+both levels (29 and 30 checks) and met every target of release 1.1 but flat
+setup at SS, which misses by 2.7 ps on the reset path `core_reset_n_reg/QN`
+into `u_partition3/u_result_fifo.stored[1]_reg/D`. That miss stands in
+`signoff/pending`, so `make signoff` ends with exit status 2. Flat hold at FF
+passes with +2.9 ps in both modes. `signoff run --record` at both levels on
+relAD's build wrote `runs/signoff.csv` (SIGNOFF PASS, 28 and 29 checks, the
+record check left out as it writes). `signoff run --release` and `make
+handoff` were not run on relAD.
+
+| Figure | Release 1.1 (relT) | `main` (relAD) |
 |---|---|---|
 | Hold buffers, partition (clock tree + global route + ECO) | 596 + 12 + 146 = 754 | 272 + 9 + 88 = 369 (target 400: met) |
-| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 92 + 7 + 132 = 231 (target 600: met) |
+| Hold buffers, top | 320 + 12 + 1,867 = 2,199 | 92 + 7 + 195 = 294 (target 600: met) |
 | Partition setup / hold at sign-off | +14.2 / +7.7 ps | +22.4 / +10.0 ps |
 | Partition cell area, power, placed cells | 2,173.2 um2, 38.36 mW, 16,107 | 2,155.7 um2, 38.34 mW, 15,720 |
 | Top setup / hold at sign-off | +16.5 / +25.0 ps | +16.2 / +10.1 ps |
-| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,520.2 um2, 165.94 mW, 18,833 |
-| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -1.8 / -1.3 ps (both miss) |
-| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 62.7 / 40.8 ps (targets 80 / 50: met) |
+| Top cell area, power, placed cells | 2,631.5 um2, 165.69 mW, 20,459 | 2,526.5 um2, 165.94 mW, 18,896 |
+| Flat setup at SS / hold at FF | +8.8 / +7.7 ps | -2.7 ps (misses) / +2.9 ps |
+| Top skew at SS, every clock pin / the top's own | 86.5 / 86.5 ps | 63.0 / 40.7 ps (targets 80 / 50: met) |
 | Partition skew at SS / FF | 48.6 / 29.0 ps | 48.8 / 28.5 ps |
-| Static IR drop on VDD, partition / top | 0.277 / 1.49 % | 0.276 / 1.79 % |
+| Static IR drop on VDD / VSS, partition; top | 0.277 / 0.207 %; 1.49 / 1.79 % | 0.276 / 0.207 %; 1.49 / 1.79 % |
 
-The flat setup miss is the reset path `core_reset_n_reg/QN` into
-`u_partition3/u_result_fifo.stored[1]_reg/D`, which the partition clears
-directly from its `core_rst_n` pin. The flat hold miss is `depth_sample_valid`
-into `u_quality_engine.u_depth.dropping_reg/D`: the top's ECO repairs hold at
-registers that capture a data input to 25 ps against its own port budget
-reference, while flat timing counts the budgets from the mean of every
-register of the flat netlist, 270.6 ps at FF against 338.5 ps at this
-register. The routed pictures in `doc/images` are drawn from relAC's final
-databases.
+The partition, which the top's mend does not touch, is byte-equal to relAC's
+in its final database, netlist and views. The flat setup miss is a reset path
+that the partition clears directly from its `core_rst_n` pin. The top's routed
+picture in `doc/images` is drawn from relAD's final database, the partition's
+from relAC's, which relAD's equals.
 
 ## Status
 
@@ -181,15 +184,21 @@ Open:
 - release 1.1 misses its hold-buffer and top skew targets (754 hold buffers a
   partition against 400, 2,199 at the top against 600; top skew 86.5 ps over
   every clock pin and over the top's own, against 80 and 50 ps). `main` meets
-  all of them in run relAC (see *After release 1.1*), but is not a release;
-- flat timing on `main` fails setup at SS by 1.8 ps (`core_reset_n_reg/QN`
-  into `u_partition3`) and hold at FF by 1.3 ps (`depth_sample_valid` into
-  the quality engine), both against the release target of +5 ps. Both stand
-  in `signoff/pending` as project rows. No ECO on the routed top was made for
-  them. Release 1.1 passes flat timing with +8.8 / +7.7 ps, without the
+  all of them in run relAD (see *After release 1.1*), but is not a release;
+- flat timing on `main` fails setup at SS by 2.7 ps (`core_reset_n_reg/QN`
+  into `u_partition3`), against the release target of +5 ps, and passes hold
+  at FF with +2.9 ps, under that target. The setup miss stands in
+  `signoff/pending` as a project row. No ECO on the routed top was made for
+  it. Release 1.1 passes flat timing with +8.8 / +7.7 ps, without the
   regfiles' derate that the flat run now applies;
+- the top's own registers are clocked about 22 ps later at FF, on average,
+  than the partitions' (313.0 against 285.7 ps in relAD). The ECO repairs the
+  input paths' hold against that gap but does not close it, so each input
+  path's setup at SS in the top's sign-off and hold at FF in flat timing share
+  a window that much narrower. The gap is measured on `core_clk` and applied
+  to the `cfg_clk` registers that capture an AXI4-Lite input too;
 - `make signoff` of release 1.1 ends with exit status 2 because of its missed
-  hold-buffer and skew targets, and on `main` because of flat timing, with
+  hold-buffer and skew targets, and on `main` because of flat setup at SS, with
   both sign-off runs passing in each;
 - release 1.1 has the table distributor that loses a command met by
   `cfg_rst_n` and then `core_rst_n` (record *Table commands over both resets,
@@ -209,7 +218,8 @@ Open:
   router's first iteration only. When the new-session route is taken, it costs
   about five minutes a pass and 8 to 12 GB at the top;
 - the input hold pass times FF alone, so it cannot see what its buffers cost
-  at SS, and it leaves the data inputs alone;
+  at SS. The least setup slack at SS from a sample input is +18.6 ps in
+  relAD;
 - the ECO's setup repair could not read the wires of one net in the run of
   `1fcf91a` (RSZ-0074). The cause inside the resizer was not found;
 - in release 1.1, flat timing passes with little margin: +8.8 ps of setup at SS
@@ -217,7 +227,7 @@ Open:
 - duplicated code was left in the flow library, because it is an input of
   every stage of the release: `upsize_clock_drivers` repeats most of
   `eco_upsize_clock_drivers`, the two tree walks in `flow/lib/scan.tcl` gather
-  their children alike, `eco_repair_port_hold` repeats parts of
+  their children alike, `eco_flat_mean_offset` repeats parts of
   `balance_block_clock_pins`, and `eco_clear_worker_edge_pins` creates a wire
   decoder for each net without freeing it;
 - the integration notes' figures are from release 1.0.1 and were not made
