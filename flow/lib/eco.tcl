@@ -282,6 +282,7 @@ proc eco_repair_port_hold {target delay_cell inputs} {
         if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
         set label [regsub -all {[^A-Za-z0-9_]} [$inst getName] _]_[get_name $pin]
         set added 0
+        set load $pin
         set path [lindex [find_timing_paths -from $start -to $pin -path_delay min] 0]
         set slack [get_property $path slack]
         while {$slack < $target && $added < 6} {
@@ -304,7 +305,9 @@ proc eco_repair_port_hold {target delay_cell inputs} {
         }
         puts [format "eco: %s delayed by %d buffers at %s, hold %.1f ps from %s" [get_full_name $pin] $added \
             [get_full_name $load] $slack [get_full_name $start]]
-        incr delayed
+        if {$added} {
+            incr delayed
+        }
     }
     puts "eco: $delayed input paths delayed"
 }
