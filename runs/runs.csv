@@ -198,3 +198,7 @@ t21_relAD_9187c84_flat_func_ss,2026-12-25,9187c84,ecmp_top,flat,-2.7,-4.0,17.6,,
 t21_relAD_9187c84_flat_func_ff,2026-12-25,9187c84,ecmp_top,flat,146.4,0.0,2.9,,,,
 t21_relAD_9187c84_flat_shift_ss,2026-12-25,9187c84,ecmp_top,flat,4722.1,0.0,17.6,,,,
 t21_relAD_9187c84_flat_shift_ff,2026-12-25,9187c84,ecmp_top,flat,4822.9,0.0,2.9,,,,
+t21_relAE_76832c9_partition,2026-12-25,76832c9,ecmp_partition,signoff,22.4,0.0,10.0,0,0,2155.7,15720
+t21_relAE_76832c9_top,2026-12-25,76832c9,ecmp_top,signoff,16.2,0.0,10.1,0,0,2526.5,18896
+t21_relAE_76832c9_flat_func_ss,2026-12-25,76832c9,ecmp_top,flat,-2.7,-4.0,17.6,,,,
+t21_relAE_76832c9_flat_func_ff,2026-12-25,76832c9,ecmp_top,flat,146.4,0.0,2.9,,,,

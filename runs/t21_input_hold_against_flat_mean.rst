@@ -26,6 +26,16 @@ Runs
   byte-equal to relAC's. The partition's ECO stage ran again
   (``flow/lib/eco.tcl`` is one of its inputs); its final database, netlist and
   views came out byte-equal to relAC's.
+- **relAE**: ``make signoff`` of ``76832c9`` in a copy of relAD's build. Its
+  ECO differs from ``9187c84`` in two log lines of the port hold pass (the pin
+  named for an endpoint that needs no buffer, and the count of paths
+  delayed). Both ECO stages ran again, and their databases came out
+  byte-equal to relAD's, so the later stages did not run again. Of the 624
+  database, netlist, extraction, GDS, DEF, Liberty and LEF files in the two
+  builds, only the sign-off's generated mutant models differ (SPEF and GDS
+  dates set aside). Both sign-off runs gave SIGNOFF PASS (29 and 30 checks),
+  and the project checks gave relAD's figures below, flat setup at SS failing
+  as in relAD.
 
 Cause
 -----
@@ -158,4 +168,5 @@ Not done
 - The gap is measured on ``core_clk`` and applied to the registers of
   ``cfg_clk`` that capture an AXI4-Lite input as well. Their flat hold was not
   read on its own.
-- ``signoff run --release`` and ``make handoff`` were not run on relAD.
+- ``signoff run --release`` and ``make handoff`` were not run on relAD or
+  relAE.

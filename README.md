@@ -122,8 +122,13 @@ into `u_partition3/u_result_fifo.stored[1]_reg/D`. That miss stands in
 `signoff/pending`, so `make signoff` ends with exit status 2. Flat hold at FF
 passes with +2.9 ps in both modes. `signoff run --record` at both levels on
 relAD's build wrote `runs/signoff.csv` (SIGNOFF PASS, 28 and 29 checks, the
-record check left out as it writes). `signoff run --release` and `make
-handoff` were not run on relAD.
+record check left out as it writes). Run relAE, `make signoff` of commit
+`76832c9`, whose ECO differs from `9187c84` in two log lines of the port hold
+pass, in a copy of relAD's build, ran both ECO stages again: their databases
+came out byte-equal to relAD's, so no later stage ran again, both sign-off
+runs passed again (29 and 30 checks), and the project checks gave the same
+figures. `signoff run --release`
+and `make handoff` were not run on relAD or relAE.
 
 | Figure | Release 1.1 (relT) | `main` (relAD) |
 |---|---|---|
